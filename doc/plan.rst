@@ -187,24 +187,28 @@ Two paths inside the table are one cycle by design and set the floorplan:
   logic, the remaining 650 ps allow roughly 150 um of buffered wire each way
   on M6 and M7.
 
-One path is timed over two cycles as held data. The loader's two hash
+Two sources are timed over two cycles as held data. The loader's two hash
 matrices (1,280 registers) feed the hash units of all four lanes, and r10
-routed those nets round the lanes at up to 2.1 ns at SS. The matrices change
-only in the first 64 cycles of a load, and lookups never run during a load
-(interface specification, Bank conflicts and ordering), so a lane never
-takes a request in the cycle after a matrix bit changed.
-``constraints/held_data.sdc`` gives the paths from the matrices into the
-lanes' request registers (bank selects and addresses) two cycles for setup
-and keeps hold on the launching edge. The loader's own hash and the
-matrices' shift path stay single-cycle. ``tests/held_data/held_data_check.sv`` holds
-the condition: ``scripts/held_data_check`` (in ``make test``) builds the
-testbench with it bound into the table domain and runs every bench run,
-and it fails a run when a lane takes a request fewer than two edges after
-a matrix bit changed. Over the eleven runs the closest request came 364 edges after a
-change (``test=filter``, RTL of ``7039352``); run with a bound of 400 the
-same check fails that run. It runs on the RTL only; the
-testbench that sign-off runs stays outside the design, as its design check
-requires.
+routed those nets round the lanes at up to 2.1 ns at SS. The first-constant
+register ``c0`` (64 registers) feeds each lane's comparison of its head key
+with ``c0``, which sets the lane's bank selects and ``c0_match``; it was r13's
+worst path after detailed routing (-191.6 ps at SS). The matrices change only
+in the first 64 cycles of a load and ``c0`` only in its first step, and
+lookups never run during a load (interface specification, Bank conflicts
+and ordering), so a lane never takes a request in the cycle after a matrix
+bit or a ``c0`` bit changed. ``constraints/held_data.sdc`` gives the paths
+from the matrices and ``c0`` into the lanes' request registers (bank
+selects, addresses and ``c0_match``) two cycles for setup and keeps hold on
+the launching edge. The loader's own hash, its own comparisons with ``c0``
+and the matrices' shift path stay single-cycle.
+``tests/held_data/held_data_check.sv`` holds the condition:
+``scripts/held_data_check`` (in ``make test``) builds the testbench with it
+bound into the table domain and runs every bench run, and it fails a run
+when a lane takes a request fewer than two edges after a matrix bit or a
+``c0`` bit changed. Over the eleven runs the closest request came 364 edges
+after a change (``test=filter``, RTL of ``7039352``); run with a bound of
+400 the same check fails that run. It runs on the RTL only; the testbench
+that sign-off runs stays outside the design, as its design check requires.
 
 Power
 -----
