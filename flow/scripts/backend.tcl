@@ -22,18 +22,79 @@ foreach memory $memory_masters {
 define_scene slow -mode default -liberty $slow_libs
 define_scene fast -mode default -liberty $fast_libs
 
-# Slack at the slow corner for setup and at the fast one for hold
+# Slack at the slow corner for setup, and at the fast and the slow one for hold
 proc report_stage {stage} {
   global build_dir
   set slow [sta::find_scene slow]
   set fast [sta::find_scene fast]
-  set line [format "%-22s setup WNS %8.1f ps TNS %11.1f ps   hold WNS %7.1f ps TNS %9.1f ps" $stage \
+  set line [format "%-22s setup WNS %8.1f ps TNS %11.1f ps   hold WNS %7.1f ps TNS %9.1f ps   slow hold WNS %7.1f ps" $stage \
     [expr {[sta::worst_slack_scene $slow max] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $slow max] * 1e12}] \
-    [expr {[sta::worst_slack_scene $fast min] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $fast min] * 1e12}]]
+    [expr {[sta::worst_slack_scene $fast min] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $fast min] * 1e12}] \
+    [expr {[sta::worst_slack_scene $slow min] * 1e12}]]
   puts $line
   set file [open $build_dir/reports/backend_timing.txt a]
   puts $file $line
   close $file
+}
+
+# Hold guard band for the registers that capture from an input port
+#
+# On r13's routed database sign-off read hold on input paths up to 26 ps worse than the flow did:
+# an input's budget counts from one reference register's early clock arrival, and sign-off's
+# extraction and derates put it earlier than the flow's two-corner session does (m_axis_tready into
+# the egress registers: flow +9.7 ps, sign-off -16.6 ps at FF). The flow's own hold, at FF and at
+# SS, agreed with sign-off's everywhere else. The registers that an input reaches through logic
+# alone therefore get a larger hold uncertainty on their clock pins: the clocks' own 8 ps
+# (constraints/clocks.sdc) plus the guard band. A pin's uncertainty replaces the clock's for the
+# paths that end there, and only hold is changed.
+proc guard_input_hold {block guard} {
+  set frontier {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [regexp {^(core_clk|tck|scan_|tap_)} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    lappend frontier [$bterm getNet]
+  }
+  set seen [dict create]
+  set clock_pins [dict create]
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+          continue
+        }
+        if {[is_register $master]} {
+          if {[$inst findITerm CLK] ne "NULL"} {
+            dict set clock_pins [$inst getName]/CLK 1
+          }
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL" && ![[$output getNet] isSpecial]} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  # One name at a time: get_pins reads a list of escaped names as one pattern
+  set pins {}
+  foreach name [dict keys $clock_pins] {
+    lappend pins {*}[get_pins $name]
+  }
+  set_clock_uncertainty -hold [expr {8 + $guard}] $pins
+  puts "hold guard band of $guard ps on [llength $pins] registers that capture from inputs"
 }
 
 # Centre of an instance in microns

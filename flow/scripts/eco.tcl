@@ -25,6 +25,9 @@ foreach inst [$block getInsts] {
 # Start from the routed design's extracted timing
 read_spef $build_dir/5_3_detail_route.spef
 report_stage eco_start
+# Hold guard band on the registers that capture from inputs (see backend.tcl)
+guard_input_hold $block 20
+report_stage eco_guarded
 
 # Repair slew, capacitance and fanout, then setup, then hold with a margin, at both corners, on
 # the extracted parasitics. Estimating global-route parasitics here would replace the extracted
@@ -105,9 +108,10 @@ dict for {name net} $touched {
 puts "nets to reroute: [dict size $touched]"
 global_route -end_incremental
 set file [open $build_dir/reports/eco_violations.txt w]
-# Bound the rounds as the detailed route stage does, since they also work on the markers that it left
+# The rounds also work on the markers that the detailed route stage left: r13 left 2,606 after
+# eight rounds, falling by about a tenth a round at 15 minutes each, so the ECO allows seven more
 if {[dict size $touched]} {
-  detailed_route -droute_end_iter 2 -save_guide_updates -verbose 1 \
+  detailed_route -droute_end_iter 6 -save_guide_updates -verbose 1 \
     -output_drc $build_dir/reports/eco_drc.rpt
   puts $file "router violations: [detailed_route_num_drvs]"
 } else {
