@@ -97,6 +97,205 @@ proc guard_input_hold {block guard} {
   puts "hold guard band of $guard ps on [llength $pins] registers that capture from inputs"
 }
 
+# Registers on port paths: those that an input reaches and those that reach an output, through
+# logic alone. Returns a dict of instance names.
+proc port_registers {block} {
+  set found [dict create]
+  foreach direction {INPUT OUTPUT} {
+    set frontier {}
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getIoType] ne $direction || [regexp {^(core_clk|tck|scan_|tap_)} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+        continue
+      }
+      lappend frontier [$bterm getNet]
+    }
+    set seen [dict create]
+    while {[llength $frontier]} {
+      set next {}
+      foreach net $frontier {
+        if {[dict exists $seen [$net getName]]} {
+          continue
+        }
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+          if {$direction eq "INPUT" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+            continue
+          }
+          set inst [$iterm getInst]
+          set master [$inst getMaster]
+          if {[$master isBlock]} {
+            continue
+          }
+          if {[is_register $master]} {
+            dict set found [$inst getName] 1
+            continue
+          }
+          foreach other [$inst getITerms] {
+            set other_net [$other getNet]
+            if {$other_net eq "NULL" || [$other_net isSpecial]} {
+              continue
+            }
+            if {$direction eq "INPUT" ? [$other isOutputSignal] : [$other isInputSignal]} {
+              lappend next $other_net
+            }
+          }
+        }
+      }
+      set frontier $next
+    }
+  }
+  return $found
+}
+
+# Delay the leaf clock buffers of port registers that are clocked too early
+#
+# Sign-off holds every register on a port path within 50 ps of the mean clock arrival at each
+# corner. On r13 the ingress pocket's registers were clocked up to 63.5 ps before the mean at SS
+# (120 of 644 port registers over), since the always-on tree is balanced against the gated table
+# branch as a whole and not pocket by pocket. Each leaf buffer that clocks a port register more
+# than $early ps before the slow corner's mean gets one or more clock buffers ahead of its input,
+# as many as bring its earliest port register to about $early ps before the mean without taking
+# its latest register past $late ps after it. Arrivals are the midpoints of early and late, as in
+# the SDC's port budgets (mean_clock_arrival).
+proc delay_early_port_clocks {block early late} {
+  global dbu
+  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  # Delay of one such buffer driving one leaf buffer at SS, from r13's tree (16.6 to 17.5 ps)
+  set step 17.0
+  set registers [port_registers $block]
+  lassign [::clock_arrival::measure core_clk] name arrivals means
+  set mean [expr {[dict get $means slow] * 1e12}]
+  set offsets [dict create]
+  # Offsets by register instance, in the database's names
+  dict for {pin corners} $arrivals {
+    if {[dict exists $corners slow] && ![catch {sta::sta_to_db_pin $pin} iterm] && $iterm ne "NULL"} {
+      dict set offsets [[$iterm getInst] getName] [expr {[dict get $corners slow] * 1e12 - $mean}]
+    }
+  }
+  # Leaf buffers and the offsets of their port registers and of all their registers
+  set leaves [dict create]
+  foreach name [dict keys $registers] {
+    set inst [$block findInst $name]
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+      continue
+    }
+    if {![dict exists $offsets $name]} {
+      continue
+    }
+    set offset [dict get $offsets $name]
+    if {$offset >= -$early} {
+      continue
+    }
+    set net [$clock getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set leaf [[$driver getInst] getName]
+    if {![dict exists $leaves $leaf] || $offset < [dict get $leaves $leaf]} {
+      dict set leaves $leaf $offset
+    }
+  }
+  set added 0
+  dict for {leaf earliest} $leaves {
+    set inst [$block findInst $leaf]
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      puts "leaf $leaf has no input A: left as it is"
+      continue
+    }
+    # Latest register on this leaf
+    set latest -1e9
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      set sink [[$iterm getInst] getName]
+      if {[$iterm isInputSignal] && [dict exists $offsets $sink]} {
+        set latest [expr {max($latest, [dict get $offsets $sink])}]
+      }
+    }
+    set count [expr {int(ceil((-$early - $earliest) / $step))}]
+    set count [expr {min($count, int(floor(($late - $latest) / $step)))}]
+    if {$count < 1} {
+      puts [format "leaf %s: earliest port register %.1f ps, latest register %.1f ps: no room" $leaf $earliest $latest]
+      continue
+    }
+    set location [$inst getLocation]
+    for {set i 0} {$i < $count} {incr i} {
+      set parent [$input getNet]
+      set buffer_name "clkdelay_${added}_port"
+      set net_name "clknet_delay_${added}_port"
+      set buffer [odb::dbInst_create $block $master $buffer_name]
+      set net [odb::dbNet_create $block $net_name]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $parent
+      $input disconnect
+      $input connect $net
+      [$buffer findITerm Y] connect $net
+      $buffer setLocation [lindex $location 0] [lindex $location 1]
+      $buffer setPlacementStatus PLACED
+      incr added
+    }
+    puts [format "leaf %s: earliest port register %.1f ps, latest register %.1f ps: %d buffer(s) ahead" $leaf $earliest $latest $count]
+  }
+  puts "clock buffers added ahead of early port leaves: $added"
+}
+
+# Move registers that sit far from their leaf clock buffer to the nearest leaf of the same tree
+#
+# On r13 two registers were clocked from leaves 70 and 100 um away (bank 2's data_pin[43] from a
+# leaf among lane 3's registers, the loader's matrix0[518] likewise), and their clock pins had 72.7
+# and 62.6 ps of slew at TT against sign-off's 60 ps. A leaf net is named clknet_leaf_N_ROOT by
+# the tree builder; a register more than $reach um from its leaf buffer moves to the nearest
+# leaf buffer with the same ROOT, when that one is nearer by half.
+proc reattach_far_clock_sinks {block reach} {
+  global dbu
+  set drivers [dict create]
+  foreach net [$block getNets] {
+    if {![regexp {^clknet_leaf_\d+_(.+)$} [$net getName] -> root]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      dict lappend drivers $root [list $net {*}[center_of [$driver getInst]]]
+    }
+  }
+  set moved 0
+  dict for {root leaves} $drivers {
+    foreach leaf $leaves {
+      lassign $leaf net lx ly
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![is_register [$inst getMaster]]} {
+          continue
+        }
+        lassign [center_of $inst] x y
+        set distance [expr {abs($x - $lx) + abs($y - $ly)}]
+        if {$distance <= $reach} {
+          continue
+        }
+        set best ""
+        foreach other $leaves {
+          lassign $other other_net ox oy
+          set d [expr {abs($x - $ox) + abs($y - $oy)}]
+          if {$best eq "" || $d < [lindex $best 1]} {
+            set best [list $other_net $d]
+          }
+        }
+        lassign $best other_net other_distance
+        if {$other_distance < $distance / 2} {
+          $iterm disconnect
+          $iterm connect $other_net
+          lappend ::eco_nets $net $other_net
+          incr moved
+          puts [format "%s: leaf %s at %.1f um replaced by %s at %.1f um" [$inst getName] [$net getName] $distance \
+            [$other_net getName] $other_distance]
+        }
+      }
+    }
+  }
+  puts "registers moved to a nearer leaf: $moved"
+}
+
 # Centre of an instance in microns
 proc center_of {inst} {
   global dbu

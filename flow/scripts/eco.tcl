@@ -26,7 +26,7 @@ foreach inst [$block getInsts] {
 read_spef $build_dir/5_3_detail_route.spef
 report_stage eco_start
 # Hold guard band on the registers that capture from inputs (see backend.tcl)
-guard_input_hold $block 20
+guard_input_hold $block 15
 report_stage eco_guarded
 
 # Repair slew, capacitance and fanout, then setup, then hold with a margin, at both corners, on
@@ -42,6 +42,14 @@ foreach inst [$block getInsts] {
   dict set locations [$inst getName] [$inst getLocation]
 }
 remember_cells $block
+
+# Clock tree: registers far from their leaf to a nearer leaf, and delay ahead of the leaves of
+# port registers clocked too early (see backend.tcl); nets whose pins change without a new or
+# moved cell are listed in ::eco_nets for rerouting
+set ::eco_nets {}
+reattach_far_clock_sinks $block 40
+delay_early_port_clocks $block 40 40
+report_stage eco_clocks
 
 # Legalize only the added and resized cells, in their domains' rows: the others stay locked
 proc legalize_changes {block masters} {
@@ -76,9 +84,9 @@ repair_timing -setup -verbose
 # Legalize before hold repair, whose own legalization stops on cells outside their domain's rows
 # (DPL-0036 in r12's global route stage)
 legalize_changes $block $masters
-# Bound hold repair as the global route stage does; reaching the bound (RSZ-0060) leaves the
-# buffers in place
-if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1 -verbose} message]} {
+# Bound hold repair at 2% of the cells, twice the global route stage's bound; reaching the bound
+# (RSZ-0060) leaves the buffers in place
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 -verbose} message]} {
   puts "hold repair stopped: $message"
 }
 set changed [legalize_changes $block $masters]
@@ -99,6 +107,9 @@ foreach inst [$block getInsts] {
     }
   }
 }
+foreach net $::eco_nets {
+  dict set touched [$net getName] $net
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -109,9 +120,9 @@ puts "nets to reroute: [dict size $touched]"
 global_route -end_incremental
 set file [open $build_dir/reports/eco_violations.txt w]
 # The rounds also work on the markers that the detailed route stage left: r13 left 2,606 after
-# eight rounds, falling by about a tenth a round at 15 minutes each, so the ECO allows seven more
+# eight rounds, falling by about a tenth a round at 15 minutes each, so the ECO allows five more
 if {[dict size $touched]} {
-  detailed_route -droute_end_iter 6 -save_guide_updates -verbose 1 \
+  detailed_route -droute_end_iter 4 -save_guide_updates -verbose 1 \
     -output_drc $build_dir/reports/eco_drc.rpt
   puts $file "router violations: [detailed_route_num_drvs]"
 } else {
