@@ -22,9 +22,12 @@ remove_buffers
 buffer_ports -inputs -outputs
 
 # Place for timing at the slow corner with the functional constraints. Keep no buffering from
-# inside the placer: its buffers belong to no domain yet.
+# inside the placer: its buffers belong to no domain yet. A target density of 0.62 let reorder
+# lane 1's logic pack at 65 to 73% in 5 um bins at the lower left corner of the switched region,
+# with the design's highest pin density there; r13's global route used 80 to 99% of that column
+# and its detailed route left 1,850 of 2,606 markers in it. 0.58 spreads the same cells further.
 global_placement -timing_driven -routability_driven -timing_driven_net_reweight_overflow {40} -keep_resize_below_overflow 0 \
-  -density 0.62 -max_phi_coef 1.04
+  -density 0.58 -max_phi_coef 1.04
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout

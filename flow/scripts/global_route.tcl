@@ -27,6 +27,8 @@ source [file join [file dirname [info script]] route_settings.tcl]
 # the first route's guides, which run longer than placement assumed. Changed nets take placement
 # estimates until the second route below.
 estimate_parasitics -global_routing
+# Hold guard band on the registers that inputs reach (backend.tcl)
+guard_input_hold $block 15
 report_stage global_route_before_repair
 remember_cells $block
 repair_design
