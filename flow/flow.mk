@@ -3,7 +3,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD := build/flow
 FLOW_THREADS ?= 8
-OPENROAD_RUN := FLOW_THREADS=$(FLOW_THREADS) openroad -no_splash -no_init -threads $(FLOW_THREADS) -exit
+OPENROAD_RUN := FLOW_BUILD_DIR=$(abspath $(FLOW_BUILD)) FLOW_THREADS=$(FLOW_THREADS) openroad -no_splash -no_init -threads $(FLOW_THREADS) -exit
 
 ORFS_WORK := $(FLOW_BUILD)/orfs
 SYNTH_NETLIST := $(ORFS_WORK)/results/asap7/inlist_filter/base/1_2_yosys.v
