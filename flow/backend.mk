@@ -9,6 +9,7 @@ CTS_DB := $(FLOW_BUILD)/5_1_cts.odb
 FIRST_ROUTE_DB := $(FLOW_BUILD)/5_2_1_first_route.odb
 GLOBAL_ROUTE_DB := $(FLOW_BUILD)/5_2_global_route.odb
 DETAIL_ROUTE_DB := $(FLOW_BUILD)/5_3_detail_route.odb
+ECO_REPAIR_DB := $(FLOW_BUILD)/5_4_1_eco_repair.odb
 ECO_DB := $(FLOW_BUILD)/5_4_eco.odb
 FINAL_DB := $(FLOW_BUILD)/6_final.odb
 FINAL_GDS := $(FLOW_BUILD)/6_final.gds
@@ -39,7 +40,10 @@ $(FLOW_BUILD)/hash/detail_route: $(FLOW_BUILD)/hash/global_route FORCE
 $(FLOW_BUILD)/hash/eco: $(FLOW_BUILD)/hash/detail_route FORCE
 	$(call update_hash,$< flow/scripts/eco.tcl flow/scripts/routed_end.tcl flow/scripts/backend.tcl flow/scripts/domains.tcl flow/scripts/constraints.tcl,)
 
-$(FLOW_BUILD)/hash/finish: $(FLOW_BUILD)/hash/eco FORCE
+$(FLOW_BUILD)/hash/eco_route: $(FLOW_BUILD)/hash/eco FORCE
+	$(call update_hash,$< flow/scripts/eco_route.tcl,$(BACKEND_THREADS))
+
+$(FLOW_BUILD)/hash/finish: $(FLOW_BUILD)/hash/eco_route FORCE
 	$(call update_hash,$< flow/scripts/finish.tcl,)
 
 # Clock tree and timing repair
@@ -65,8 +69,32 @@ $(DETAIL_ROUTE_DB): $(FLOW_BUILD)/hash/detail_route | $(GLOBAL_ROUTE_DB)
 # Timing ECO on the routed design
 eco: $(ECO_DB)
 
-$(ECO_DB): $(FLOW_BUILD)/hash/eco | $(DETAIL_ROUTE_DB)
-	$(call run_backend_stage,5_4_eco,flow/scripts/eco.tcl)
+$(ECO_REPAIR_DB): $(FLOW_BUILD)/hash/eco | $(DETAIL_ROUTE_DB)
+	$(call run_backend_stage,5_4_1_eco_repair,flow/scripts/eco.tcl)
+
+# Route the repaired design. A detailed route that stops on a pin without an access point
+# (DRT-1231) is run again from the repaired database with that pin's net unrouted, up to five times.
+$(ECO_DB): $(FLOW_BUILD)/hash/eco_route | $(ECO_REPAIR_DB)
+	@rm -f $(FLOW_BUILD)/reports/eco_no_access.txt
+	mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+	for attempt in 1 2 3 4 5; do
+	  echo "== 5_4_2_eco_route ($(BACKEND_THREADS) threads), attempt $$attempt"
+	  status=0
+	  $(call BACKEND_RUN,5_4_2_eco_route,flow/scripts/eco_route.tcl) 2>&1 | tee $(FLOW_BUILD)/logs/5_4_2_eco_route.log || status=$$?
+	  read seconds kilobytes < $(FLOW_BUILD)/logs/5_4_2_eco_route.time
+	  echo "5_4_2_eco_route $${seconds%.*} s at $(BACKEND_THREADS) threads, peak $$(( kilobytes / 1024 )) MB, attempt $$attempt" | tee -a $(FLOW_BUILD)/reports/runtimes.txt
+	  if [ $$status -eq 0 ]; then
+	    exit 0
+	  fi
+	  pins=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(FLOW_BUILD)/logs/5_4_2_eco_route.log)
+	  if [ -z "$$pins" ]; then
+	    echo "the ECO's route failed without a pin to unroute"
+	    exit 1
+	  fi
+	  echo "attempt $$attempt: no access point for $$pins"
+	  echo "$$pins" >> $(FLOW_BUILD)/reports/eco_no_access.txt
+	done
+	exit 1
 
 # Final database, DEF, netlist and GDS
 finish: $(FINAL_GDS)

@@ -1,4 +1,4 @@
-# Timing ECO on the routed design
+# Timing ECO on the routed design, first part: repair. The second part (eco_route.tcl) routes it.
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] constraints.tcl]
@@ -118,19 +118,16 @@ dict for {name net} $touched {
 }
 puts "nets to reroute: [dict size $touched]"
 global_route -end_incremental
-set file [open $build_dir/reports/eco_violations.txt w]
-# The rounds also work on the markers that the detailed route stage left: r13 left 2,606 after
-# eight rounds, falling by about a tenth a round at 15 minutes each, so the ECO allows five more
-if {[dict size $touched]} {
-  detailed_route -droute_end_iter 4 -save_guide_updates -verbose 1 \
-    -output_drc $build_dir/reports/eco_drc.rpt
-  puts $file "router violations: [detailed_route_num_drvs]"
-} else {
-  puts $file "no net rerouted"
-}
-close $file
 
-finish_routed_stage $block 5_4_eco
-check_protected_nets $block $original_cells $build_dir/reports/eco_protected_nets.txt
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout capacitance slew} > $build_dir/reports/eco_timing.txt
-report_checks -path_delay min -group_path_count 5 -scenes [sta::find_scene fast] -format full_clock_expanded >> $build_dir/reports/eco_timing.txt
+# Save the repaired design with its new guides for the routing part, which runs in sessions of its
+# own: its detailed route can stop on a pin without an access point (DRT-1231), and a fresh session
+# then starts again from here. The cells from before the ECO go along for the protected-net check.
+set file [open $build_dir/reports/eco_original_cells.txt w]
+puts $file [join [dict keys $original_cells] "\n"]
+close $file
+set file [open $build_dir/reports/eco_rerouted_nets.txt w]
+puts $file [dict size $touched]
+close $file
+write_db $build_dir/5_4_1_eco_repair.odb.new
+file rename -force $build_dir/5_4_1_eco_repair.odb.new $build_dir/5_4_1_eco_repair.odb
+report_stage eco_repair

@@ -1,0 +1,56 @@
+# Timing ECO on the routed design, second part: route the repaired design (eco.tcl) and finish it
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] constraints.tcl]
+source [file join [file dirname [info script]] backend.tcl]
+source [file join [file dirname [info script]] routed_end.tcl]
+
+read_db $build_dir/5_4_1_eco_repair.odb
+set ::clock_tree_built 1
+read_implementation_constraints
+source $platform_dir/setRC.tcl
+set block [ord::get_db_block]
+set_routing_layers -signal M2-M7 -clock M6-M7
+
+# Pins that an earlier attempt found without an access point (DRT-1231, listed by the stage's
+# recipe from its log): their nets were not rerouted by the ECO, and the router reaches such a pin
+# again once the net's wire is gone, as for r13's ECO (a flop's scan enable beside new hold buffers)
+set no_access $build_dir/reports/eco_no_access.txt
+if {[file exists $no_access]} {
+  set file [open $no_access]
+  set pins [split [string trim [read $file]] "\n"]
+  close $file
+  foreach pin_name $pins {
+    if {![regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name]} {
+      error "unparsed pin in $no_access: $pin_name"
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || [$inst findITerm $term_name] eq "NULL"} {
+      error "pin $pin_name from $no_access is not in the design"
+    }
+    set net [[$inst findITerm $term_name] getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      puts "wire of [$net getName] removed for pin $pin_name"
+    }
+  }
+}
+
+# The rounds also work on the markers that the detailed route stage left: r13 left 2,606 after
+# eight rounds, falling by about a tenth a round at 15 minutes each, so the ECO allows five more
+detailed_route -droute_end_iter 4 -save_guide_updates -verbose 1 \
+  -output_drc $build_dir/reports/eco_drc.rpt
+set file [open $build_dir/reports/eco_violations.txt w]
+puts $file "router violations: [detailed_route_num_drvs]"
+close $file
+
+finish_routed_stage $block 5_4_eco
+set original_cells [dict create]
+set file [open $build_dir/reports/eco_original_cells.txt]
+foreach name [split [string trim [read $file]] "\n"] {
+  dict set original_cells $name 1
+}
+close $file
+check_protected_nets $block $original_cells $build_dir/reports/eco_protected_nets.txt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout capacitance slew} > $build_dir/reports/eco_timing.txt
+report_checks -path_delay min -group_path_count 5 -scenes [sta::find_scene fast] -format full_clock_expanded >> $build_dir/reports/eco_timing.txt
