@@ -30,11 +30,12 @@ they come from.
 `rtl/` have not changed since), declared at `69621dd` together with the
 outline. From here an RTL change needs a reason from a report, a review or a
 failing test. r10's worst paths, from the loader's hash matrices into the
-four lanes, called for no RTL change: the matrices change only while a load
-runs and lookups never run then, so those paths are timed over two cycles
-as held data (`constraints/held_data.sdc`), held by an assertion bound
-into the RTL on every bench run (`scripts/held_data_check`, see
-Verification gaps). The outline is
+four lanes, and r13's, from its first-constant register `c0` into the
+lanes' bank selects, called for no RTL change: the matrices and `c0`
+change only while a load runs and lookups never run then, so those paths
+are timed over two cycles as held data (`constraints/held_data.sdc`),
+held by an assertion bound into the RTL on every bench run
+(`scripts/held_data_check`, see Verification gaps). The outline is
 270.54 x 167.40 um (45,288 um2 bounding box, L of 38,477 um2), sized from
 r10's routed areas to 53.3% (`flow/scripts/floorplan.tcl`).
 
@@ -123,8 +124,8 @@ into the table domain of the RTL by `scripts/held_data_check`, which
 builds the testbench with it and runs every bench run; sign-off's own bench
 run leaves it out, since its design check allows no bench to reach inside
 the design. Over the eleven bench runs the closest lane request came
-364 cycles after a hash-matrix change (bound 2); with `+held_data_cycles=400`
-the same check fails `test=filter`. It runs on the RTL only. The case that
+364 cycles after a change of a hash matrix or of `c0` (bound 2); with
+`+held_data_cycles=400` the same check fails `test=filter`. It runs on the RTL only. The case that
 comes closest in principle is data straight after a load of an empty list,
 where the matrices change for two cycles before the status beat; whether
 the bench sends that sequence was not checked, so the bound rests there on
@@ -168,14 +169,14 @@ Other targets:
 | `make bench` | the testbench under `signoff` |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make synth`, `floorplan`, `pdn`, `global-place`, `place` | the flow stages, each saving a database under `build/flow/` and rerun only when the content of its inputs changes |
-| `make cts`, `global-route`, `detail-route`, `eco`, `finish` | the back-end stages (`BACKEND_THREADS`, 4 by default; detailed routing of r10 ran at 8), each saving a database; `global-route` runs the first route and then the repair and second route |
-| `make signoff` | every stage to GDS, then `signoff run signoff/inlist_filter.toml` and the project's own checks on the final database |
+| `make cts`, `global-route`, `detail-route`, `eco`, `finish` | the back-end stages (`BACKEND_THREADS`, 4 by default; detailed routing of r10 ran at 8), each saving a database; `global-route` runs the first route and then the repair and second route; `eco` runs the repair (`eco.tcl`) and then the route (`eco_route.tcl`), which it runs again, up to five times, with the net of each pin that the router found without an access point unrouted |
+| `make signoff` | every stage to GDS, then `signoff run signoff/inlist_filter.toml` and the project's own checks on the final database; `FLOW_BUILD=DIR` on the command line builds elsewhere |
 | `make flow-timing` | slack of every mode at the slow corner on the placed design |
 | `make ir-estimate` | IR estimate of the three supply nets from the bumps, with maps |
 | `make congestion` | global route of the placed design, with the congestion picture |
 | `make placement-picture` | the placement picture, cells coloured by unit and domain |
 | `make chain-check` | the scan chain check on the placed database |
-| `scripts/held_data_check` | every bench run with the hash matrices' held-data assertion bound into the RTL (`--bound N` to see it fail) |
+| `scripts/held_data_check` | every bench run with the held-data assertion on the hash matrices and `c0` bound into the RTL (`--bound N` to see it fail) |
 | `scripts/chain_flush DB` | shifts a pattern through every chain of a database's netlist |
 | `scripts/exit_criterion` | four-state netlist run with the table unknown and isolation on |
 | `scripts/slvt_share` | SLVT share of the standard cells |
