@@ -168,9 +168,9 @@ Other targets:
 |---|---|
 | `make bench` | the testbench under `signoff` |
 | `make model` | the Murphi protocol models (outside CI) |
-| `make synth`, `floorplan`, `pdn`, `global-place`, `place` | the flow stages, each saving a database under `build/flow/` and rerun only when the content of its inputs changes |
+| `make synth`, `floorplan`, `pdn`, `global-place`, `place` | the flow stages, each saving a database under `build/flow/` (or the folder given as `FLOW_BUILD=DIR` on make's command line; the sign-off configuration reads `build/flow/`) and rerun only when the content of its inputs changes |
 | `make cts`, `global-route`, `detail-route`, `eco`, `finish` | the back-end stages (`BACKEND_THREADS`, 4 by default; detailed routing of r10 ran at 8), each saving a database; `global-route` runs the first route and then the repair and second route; `eco` runs the repair (`eco.tcl`) and then the route (`eco_route.tcl`), which it runs again, up to five times, with the net of each pin that the router found without an access point unrouted |
-| `make signoff` | every stage to GDS, then `signoff run signoff/inlist_filter.toml` and the project's own checks on the final database; `FLOW_BUILD=DIR` on the command line builds elsewhere |
+| `make signoff` | every stage to GDS, then `signoff run signoff/inlist_filter.toml` and the project's own checks on the final database |
 | `make flow-timing` | slack of every mode at the slow corner on the placed design |
 | `make ir-estimate` | IR estimate of the three supply nets from the bumps, with maps |
 | `make congestion` | global route of the placed design, with the congestion picture |
