@@ -48,45 +48,11 @@ proc report_stage {stage} {
 # (constraints/clocks.sdc) plus the guard band. A pin's uncertainty replaces the clock's for the
 # paths that end there, and only hold is changed.
 proc guard_input_hold {block guard} {
-  set frontier {}
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "INPUT" || [regexp {^(core_clk|tck|scan_|tap_)} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
-      continue
-    }
-    lappend frontier [$bterm getNet]
-  }
-  set seen [dict create]
   set clock_pins [dict create]
-  while {[llength $frontier]} {
-    set next {}
-    foreach net $frontier {
-      if {[dict exists $seen [$net getName]]} {
-        continue
-      }
-      dict set seen [$net getName] 1
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[$master isBlock]} {
-          continue
-        }
-        if {[is_register $master]} {
-          if {[$inst findITerm CLK] ne "NULL"} {
-            dict set clock_pins [$inst getName]/CLK 1
-          }
-          continue
-        }
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL" && ![[$output getNet] isSpecial]} {
-            lappend next [$output getNet]
-          }
-        }
-      }
+  foreach name [dict keys [port_registers $block INPUT]] {
+    if {[[$block findInst $name] findITerm CLK] ne "NULL"} {
+      dict set clock_pins $name/CLK 1
     }
-    set frontier $next
   }
   # One name at a time: get_pins reads a list of escaped names as one pattern
   set pins {}
@@ -97,11 +63,11 @@ proc guard_input_hold {block guard} {
   puts "hold guard band of $guard ps on [llength $pins] registers that capture from inputs"
 }
 
-# Registers on port paths: those that an input reaches and those that reach an output, through
-# logic alone. Returns a dict of instance names.
-proc port_registers {block} {
+# Registers on port paths: those that an input reaches (INPUT) and those that reach an output
+# (OUTPUT), through logic alone. Returns a dict of instance names.
+proc port_registers {block {directions {INPUT OUTPUT}}} {
   set found [dict create]
-  foreach direction {INPUT OUTPUT} {
+  foreach direction $directions {
     set frontier {}
     foreach bterm [$block getBTerms] {
       if {[$bterm getIoType] ne $direction || [regexp {^(core_clk|tck|scan_|tap_)} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
