@@ -133,8 +133,27 @@ ones with the scan enable free for hold).
      - 0 (both routes)
      - 2,606 (router, after round 7)
      - 13,500 with taps, after the tree
+   * - r14
+     - ``fcaf38a``, ``09c5e80``
+     - second global route
+     - -1.1 after the tree, -135.1 first route, -46.4 second route
+     - -0.001 (tree), -0.75 (second route)
+     - -94.7, -83.1, -3.5
+     - 0 (both routes)
+     -
+     -
+   * - r15
+     - r14's grid, ``-routability_use_grt``
+     - global placement, trial
+     -
+     -
+     -
+     - 969 gcells at 80% or more in the lower left box (r14: 1,006)
+     -
+     -
 
 Records: :doc:`r01_first_synthesis`, :doc:`r02_first_global_placement`,
 :doc:`r03_placed_timing`, :doc:`r04_fanout_fixes`, :doc:`r05_placement_repair`,
 :doc:`r06_scan_first_try`, :doc:`r07_scan_placement`, :doc:`r08_clock_tree_route`,
-:doc:`r10_route_repair`, :doc:`r11_frozen_outline`, :doc:`r12_reorder_row`, :doc:`r13_clock_gate`.
+:doc:`r10_route_repair`, :doc:`r11_frozen_outline`, :doc:`r12_reorder_row`, :doc:`r13_clock_gate`,
+:doc:`r14_spread_placement` (with r15).
