@@ -95,6 +95,13 @@ at most 0.4% of the cell area in either (weighted congestion 1.13 against
 its target of 1.01, "could not reach target"), so its settings do not
 reach the cause.
 
+A second trial, r16, gave the placer the route stage's capacity
+reservations (M2 0.35, M3 0.25, M4 0.2, M5 to M7 0.1) before placing with
+the global router's congestion: it inflated up to 1.8% of the cell area and
+the box still had 1,036 gcells at 80% or more (95 at 90% or more; r14 82,
+r15 79). The column does not follow from the placer's density or
+congestion settings.
+
 Next
 ----
 

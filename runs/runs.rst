@@ -151,9 +151,18 @@ ones with the scan enable free for hold).
      - 969 gcells at 80% or more in the lower left box (r14: 1,006)
      -
      -
+   * - r16
+     - r14's grid, the route stage's capacity and ``-routability_use_grt``
+     - global placement, trial
+     -
+     -
+     -
+     - 1,036 gcells at 80% or more in the lower left box
+     -
+     -
 
 Records: :doc:`r01_first_synthesis`, :doc:`r02_first_global_placement`,
 :doc:`r03_placed_timing`, :doc:`r04_fanout_fixes`, :doc:`r05_placement_repair`,
 :doc:`r06_scan_first_try`, :doc:`r07_scan_placement`, :doc:`r08_clock_tree_route`,
 :doc:`r10_route_repair`, :doc:`r11_frozen_outline`, :doc:`r12_reorder_row`, :doc:`r13_clock_gate`,
-:doc:`r14_spread_placement` (with r15).
+:doc:`r14_spread_placement` (with r15 and r16).
