@@ -133,6 +133,15 @@ ones with the scan enable free for hold).
      - 0 (both routes)
      - 2,606 (router, after round 7)
      - 13,500 with taps, after the tree
+   * - r13e
+     - ``ddb88e5``, ``96ba495`` (r13's detailed route)
+     - ECO: repair done, route stopped (DRT-1231 twice)
+     - -136.2 extracted with ``c0`` held, +0.1 after repair
+     - -6.57, 0
+     - +4.4, +1.3 after repair (SS +12.2)
+     -
+     - 21,841 after the route's round 1, before it stopped
+     - +2,875 cells added or resized
    * - r14
      - ``fcaf38a``, ``09c5e80``
      - second global route
@@ -165,4 +174,4 @@ Records: :doc:`r01_first_synthesis`, :doc:`r02_first_global_placement`,
 :doc:`r03_placed_timing`, :doc:`r04_fanout_fixes`, :doc:`r05_placement_repair`,
 :doc:`r06_scan_first_try`, :doc:`r07_scan_placement`, :doc:`r08_clock_tree_route`,
 :doc:`r10_route_repair`, :doc:`r11_frozen_outline`, :doc:`r12_reorder_row`, :doc:`r13_clock_gate`,
-:doc:`r14_spread_placement` (with r15 and r16).
+:doc:`r13e_eco`, :doc:`r14_spread_placement` (with r15 and r16).
