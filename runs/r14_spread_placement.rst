@@ -12,10 +12,9 @@ synthesis ran afresh (2 min 58 s).
 Why
 ---
 
-r13's detailed route left 2,606 markers after eight rounds, 1,850 of them
-in one box of about 10 x 15 um at x = 25 to 35 um, y = 35 to 50 um, the
-lower left corner of the switched region beside the left pocket, and
-another 334 just below it. Nearly all name nets of reorder lane 1
+r13's detailed route left 2,606 markers after eight rounds, 2,138 of them
+within x = 25 to 35 um, y = 35 to 50 um, the lower left corner of the
+switched region beside the left pocket. Nearly all name nets of reorder lane 1
 (3,852 of the markers' net references). r13's second global route used 80
 to 99% of M2 to M7 in that column, with no overflow. The cells of reorder
 lane 1 lie at x = 11 to 93 um, half of them left of x = 30 um, 90 um from

@@ -40,59 +40,84 @@ held by an assertion bound into the RTL on every bench run
 r10's routed areas to 53.3% (`flow/scripts/floorplan.tcl`).
 
 Closed: the RTL, its specification, the protocol models, the reference
-model and the testbench pass (sign-off's lock, design, bench, coverage,
-mutants and size checks at `b257ccb`); scan is inserted (24 chains,
-flushed clean on the placed design and on r10's routed netlist); on r10's
-routed database sign-off's structure, equivalence, RTL comparison,
-gate-level simulation, crossings, placement, macros, grid, power,
-parasitics, corners, exceptions, constraints and SDC checks pass.
+model and the testbench pass; scan is inserted (24 chains, flushed clean on
+the placed design and on r10's routed netlist). The whole sign-off on r13's
+final database (`signoff run`, every check, configuration pointed at that
+build, RTL and constraints of `ee1e9ae`) passes lock, design, bench,
+coverage, mutants, size, structure, equivalence, RTL comparison, gate-level
+simulation, crossings, placement, macros, grid, power, parasitics, corners,
+constraints, exceptions and SDC (see below for what fails).
 
-Open: the layout on the frozen outline. r11 (`10e98d0`) showed the
-reorder RAMs standing 100 um from their logic and crowding one column beside
-the ingress pocket (2,386 overflow in the first route). With the RAM row
-beside that logic, r12 and r13 route globally with no overflow, and r13
-(the table's clock gate as an x4 cell, `e907bb8`) meets hold after the tree
-and reaches -68.5 ps setup and -2.0 ps hold after its second global route.
-Its detailed route (rounds 0 to 7, 3 h 45 min at 8 threads) left 2,606
-router markers (50,218 after round 0, 19,759 after round 1; r10 stalled at
-37,607), with setup -191.6 ps at SS (TNS -8.09 ns) and hold +4.4 ps at FF
-on extracted parasitics; the worst paths run from the loader's
-first-constant register `c0` into the lanes' bank selects, a held-data path
-like the hash matrices' that the constraint does not cover yet. Sign-off's slack, electrical and LVS checks on r13's
-GDS before the ECO: setup -191.6 ps, hold -16.6 ps at FF, 1,836 slew
-misses at SS, 52 shorts; the ECO and a whole sign-off run are not done. The power grid's upper mesh had stopped at
-the last reorder RAM's halo in every run up to r11 (fixed at `9d9ebb7`),
-which explains most of r10's IR at reorder RAM 3. Until a final database of
-the frozen outline exists, every layout, timing and IR check stands in
-`signoff/pending` with r10's figures. Port skew stays open: on r13's global
-route the egress pocket's registers are clocked about 70 ps after the
-ingress pocket's at SS, and the two power-handshake registers in the left
-pocket 144 ps after the mean (limit 50 ps). The cell count is 1.7 times the
-planned 50,000. Flat timing across a hierarchy does not apply, because the
-block is one level. In a clean clone with an empty HOME, `make test` at
-`cbbee9a` passed in 19 min 14 s.
+Open: the layout on the frozen outline. r13 (the table's clock gate as an
+x4 cell, `e907bb8`, on r12's placement) routed globally with no overflow
+(-68.5 ps setup, -2.0 ps hold after its second global route); its detailed
+route (rounds 0 to 7, 3 h 45 min at 8 threads) left 2,606 router markers,
+2,138 of them within x = 25 to 35 um, y = 35 to 50 um, the lower left
+corner of the switched region, where reorder lane 1's logic sits 90 um from its RAM and
+its own nets use 80 to 99% of the routing (`runs/r14_spread_placement.rst`).
+A lower placement density (r14, 0.58: -46.4 ps after its second global
+route) and two placer settings (r15, r16) leave that column as it was; the
+next pass has to place the reorder lanes' logic by intent. Sign-off on r13's
+GDS, before any ECO (run `r13_whole`, 56 min at `-j 12`), fails:
+
+* slack: setup -136.2 ps at SS in `func`, `bypass` and `mbist` (252 of
+  27,674 endpoints, TNS -6.57 ns; a lane's head key into its request
+  address), `shift` meets setup; hold -9.7 ps at SS (reorder RAM 0's read
+  data into the compactor, 15 endpoints), -9.0 ps at TT and -16.6 ps at FF
+  (`m_axis_tready` into the egress registers, 26 endpoints);
+* clocks: port skew 63.5 ps at SS against 50 (the ingress pocket's
+  registers early, 120 of 644 port registers), clock-pin slew 72.7 ps at TT
+  against 60 on 2 registers clocked from leaves 70 and 127 um away;
+* electrical: 1,836 slew misses at SS (worst 518 ps against 320), 351 at
+  TT, 436 at FF;
+* drc: 8 rules on the 96 windows drawn (M4 bend and spacing, M5 to M7
+  spacing, V4 and V6 spacing; 123 markers), at the router's two marker
+  clusters; lvs: 52 shorts, the router's unresolved ones;
+* ir at the workload's power: VDD 3.93% (the notch's left strip),
+  VDD_SW 5.98% and VSS 4.27% (at reorder RAM 2) against 2.4%; the locked
+  `[power] macro_mw` adds its figures to each macro's Liberty power;
+* routing: 33 of 37 rule items, 2,614 violations and 668 shorts, 2,278 of
+  the violations in reorder lane 1's column and 284 around (152, 75) um;
+  record: no `runs/signoff.csv` row, since figures are not stable.
+
+The console summary is in `runs/r13_whole_signoff.txt`.
+
+The ECO stage (`make eco`: `eco.tcl` repairs, `eco_route.tcl` routes) ran
+on r13's routed database as r13e (`runs/r13e_eco.rst`): with `c0` held, a
+15 ps hold guard band on the registers that inputs reach (sign-off read
+their hold 26 ps worse than the flow) and the clock fixes for port skew
+and far leaves, its repair met setup (+0.1 ps) and hold (+1.3 ps at FF)
+on the flow's timing, but its route part re-routed the whole design from
+the guides and stopped twice on a flop's scan enable without an access
+point (DRT-1231), so no ECO'd database exists. The guard band and clock
+fixes now run in the clock tree and global route stages (from r14). The
+cell count is 1.7 times the planned 50,000. Flat timing across a
+hierarchy does not apply, because the block is one level. The SDC sets no
+slew limit, so the plan's own clock-pin slew script does not apply;
+sign-off's clocks check holds clock-pin slew at TT to 60 ps. In a clean
+clone with an empty HOME, `make test` at `cbbee9a` passed in 19 min 14 s.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | sustained throughput, uniform keys | at least 2.5 values/cycle | 2.891 at `REPLAY_ENTRIES` = 4, 3.144 at 8 | bench `test=workload`, `7039352` and `119e02a` |
 | bypass rate | 1 beat/cycle | 1.0 beats/cycle | bench `test=bypass`, `7039352` |
-| testbench | all runs pass | 11 of 11 | `signoff --only design,bench`, `7039352` |
-| coverage | 90% lines and branches | 99.2% lines, 98.4% branches | `signoff --only coverage`, RTL of `7039352` |
-| mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 (survivors 6, 12, 16, 92, 99) | `signoff --only mutants`, RTL of `7039352`, run at `b257ccb` |
+| testbench | all runs pass | 11 of 11 | whole sign-off `r13_whole` (bench 15 of 15 items), RTL of `7039352`, constraints of `ee1e9ae` |
+| coverage | 90% lines and branches | 99.2% lines, 98.4% branches (passes again in `r13_whole`) | `signoff --only coverage`, RTL of `7039352` |
+| mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 (survivors 6, 12, 16, 92, 99; the same in `r13_whole`) | `signoff --only mutants`, RTL of `7039352`, run at `b257ccb` |
 | protocol model | no error or deadlock | pass: 5.8, 2.5, 2.2 and 0.08 million states | `make model`, `f9fd76f` |
 | cells | about 50,000 placed | 84,839 at synthesis (70,807 switched); 83,808 standard cells after detailed placement with scan and repair, taps left out | r05 `7039352`, r07 `5bc1fa9` |
 | SLVT share | at most 32% of cells | 1.2% of 89,673 standard cells, routed | `scripts/slvt_share`, r13 |
 | utilization of the L | 54% routed | frozen outline: 52.4% routed (r13, cells and taps 13,615 um2, macros 6,554 um2, over 38,477 um2); 50.7% after global placement (cells and taps 12,937 um2, macros 6,554 um2, over 38,477 um2), 52.1% after the clock tree (13,500 um2), 52.4% after the second global route (13,615 um2); r10 on the old outline: 50.8% after its second global route | r12 `a5a4d7e`, r13 `e907bb8`, r10 `3f65fb0` |
 | placed timing, every mode | WNS no worse than -50 ps at SS | `func`, `bypass`, `mbist` -7.0 ps (TNS -13.4 ps, hold -0.3 ps); `shift` +693 ps | r07, `5bc1fa9` |
 | congestion | routable | global-route overflow 0 in the first and second route (r11 on the same outline with the RAM row below the notch: 2,386) | r12 `a5a4d7e`, r13 `6bf68ae` |
-| static IR drop, each rail | at most 3% at 1.25 times power | open: routed VDD 4.14% (top of the notch's left strip), VDD_SW 1.99%, VSS 2.60%; placed (r12) 3.08%, 1.70%, 1.28%, with the whole upper mesh | `scripts/ir_estimate`, r13 `75fcd4f`, r12 `a5a4d7e` |
+| static IR drop, each rail | at most 3% at 1.25 times power (2.4% at the workload's) | open: sign-off at the workload's power VDD 3.93% (the notch's left strip), VDD_SW 5.98%, VSS 4.27% (reorder RAM 2, with the locked `macro_mw` added to each macro's Liberty power); own estimate at 1.25 times VDD 4.14%, VDD_SW 1.99%, VSS 2.60% | `r13_whole`; `scripts/ir_estimate`, r13 `75fcd4f` |
 | scan | chains of at most 600 flops, one clock and domain each | 24 chains, 18 to 592 flops; chain check passes on r12's placement; all 24 chains flush clean on r10's routed netlist with the flush's 10 ps flop delay | `scripts/check_chains.tcl`, `scripts/chain_flush` at `d73cc39`, r12, r10 |
 | exit criterion | always-on outputs known with the table unknown | pass on the synthesized netlist, after the clock tree (r08) and on the routed netlist (r10), bypass 1.0 beat/cycle; `scan_out[23:18]` left out (data registers without reset end the always-on chains) | `scripts/exit_criterion`, `7039352`, r08 |
 | timing after the clock tree | closed at SS and FF | open: setup -94.8 ps (TNS -5.2 ns, the loader's own hash), hold +5.2 ps (placement parasitics) | r13, `e907bb8` |
-| timing after global route | nearly met before detailed routing | setup -68.5 ps (TNS -0.67 ns), hold -2.0 ps after repair and the second route (global-route parasitics); met after repair on the first route's guides | r13, `6bf68ae` |
-| global-route overflow | none before detailed routing | 0 after the first route and 0 after the second | r13, `6bf68ae` |
-| routing, DRC, LVS | clean | open: 2,606 router markers after r13's eight rounds, sign-off LVS 52 shorts; r10: 37,607 after its three rounds, DRC fails 16 rules, LVS 922 shorts | r13 `75fcd4f`, r10 `3f65fb0` |
-| timing on extracted parasitics | closed in every mode at SS and FF | open: sign-off on r13 before the ECO: setup -191.6 ps at SS in `func`, `bypass`, `mbist` (TNS -8.09 ns, `c0` to the lanes), `shift` met; hold -9.7 ps SS, -16.6 ps FF in every mode; 1,836 slew misses at SS | `signoff --only slack,electrical,lvs`, r13 `75fcd4f` |
+| timing after global route | nearly met before detailed routing | r14: setup -46.4 ps (TNS -0.75 ns), hold -3.5 ps at FF, +12.7 ps at SS after repair and the second route; r13: -68.5 ps (TNS -0.67 ns), hold -2.0 ps | r14 `fcaf38a`, r13 `6bf68ae` |
+| global-route overflow | none before detailed routing | 0 after the first route and 0 after the second (r13, r14); reorder lane 1's column uses 80 to 99% of M2 to M7 in both | r13 `6bf68ae`, r14 `fcaf38a` |
+| routing, DRC, LVS | clean | open: 2,606 router markers after r13's eight rounds (2,138 in reorder lane 1's column); sign-off DRC 8 rules, 123 markers on 96 windows; LVS 52 shorts | r13 `75fcd4f`, `r13_whole` |
+| timing on extracted parasitics | closed in every mode at SS and FF | open: whole sign-off on r13's GDS (no ECO), `c0` held: setup -136.2 ps at SS in `func`, `bypass`, `mbist` (TNS -6.57 ns, 252 endpoints), `shift` met; hold -9.7 ps SS, -9.0 ps TT, -16.6 ps FF; port skew 63.5 ps at SS; 1,836 slew misses at SS; r13e's ECO repair met both on the flow's timing but did not route | `r13_whole`, r13 `75fcd4f` with constraints of `ee1e9ae`; r13e |
 
 The run table and a record of each run are in [runs/](runs/).
 
