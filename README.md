@@ -95,7 +95,7 @@ cell count is 1.7 times the planned 50,000. Flat timing across a
 hierarchy does not apply, because the block is one level. The SDC sets no
 slew limit, so the plan's own clock-pin slew script does not apply;
 sign-off's clocks check holds clock-pin slew at TT to 60 ps. In a clean
-clone with an empty HOME, `make test` at `cbbee9a` passed in 19 min 14 s.
+clone with an empty HOME, `make test` at `4458c72` passed in 20 min 13 s.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -113,7 +113,7 @@ clone with an empty HOME, `make test` at `cbbee9a` passed in 19 min 14 s.
 | static IR drop, each rail | at most 3% at 1.25 times power (2.4% at the workload's) | open: sign-off at the workload's power VDD 3.93% (the notch's left strip), VDD_SW 5.98%, VSS 4.27% (reorder RAM 2, with the locked `macro_mw` added to each macro's Liberty power); own estimate at 1.25 times VDD 4.14%, VDD_SW 1.99%, VSS 2.60% | `r13_whole`; `scripts/ir_estimate`, r13 `75fcd4f` |
 | scan | chains of at most 600 flops, one clock and domain each | 24 chains, 18 to 592 flops; chain check passes on r12's placement; all 24 chains flush clean on r10's routed netlist with the flush's 10 ps flop delay | `scripts/check_chains.tcl`, `scripts/chain_flush` at `d73cc39`, r12, r10 |
 | exit criterion | always-on outputs known with the table unknown | pass on the synthesized netlist, after the clock tree (r08) and on the routed netlist (r10), bypass 1.0 beat/cycle; `scan_out[23:18]` left out (data registers without reset end the always-on chains) | `scripts/exit_criterion`, `7039352`, r08 |
-| timing after the clock tree | closed at SS and FF | open: setup -94.8 ps (TNS -5.2 ns, the loader's own hash), hold +5.2 ps (placement parasitics) | r13, `e907bb8` |
+| timing after the clock tree | closed at SS and FF | open: r14 setup -1.1 ps, hold -94.7 ps at FF (a replay queue's scan path that hold repair left, RSZ-0064); r13 setup -94.8 ps (TNS -5.2 ns, the loader's own hash), hold +5.2 ps (placement parasitics) | r14 `fcaf38a`, r13 `e907bb8` |
 | timing after global route | nearly met before detailed routing | r14: setup -46.4 ps (TNS -0.75 ns), hold -3.5 ps at FF, +12.7 ps at SS after repair and the second route; r13: -68.5 ps (TNS -0.67 ns), hold -2.0 ps | r14 `fcaf38a`, r13 `6bf68ae` |
 | global-route overflow | none before detailed routing | 0 after the first route and 0 after the second (r13, r14); reorder lane 1's column uses 80 to 99% of M2 to M7 in both | r13 `6bf68ae`, r14 `fcaf38a` |
 | routing, DRC, LVS | clean | open: 2,606 router markers after r13's eight rounds (2,138 in reorder lane 1's column); sign-off DRC 8 rules, 123 markers on 96 windows; LVS 52 shorts | r13 `75fcd4f`, `r13_whole` |
