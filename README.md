@@ -46,7 +46,8 @@ final database (`signoff run`, every check, configuration pointed at that
 build, RTL and constraints of `ee1e9ae`) passes lock, design, bench,
 coverage, mutants, size, structure, equivalence, RTL comparison, gate-level
 simulation, crossings, placement, macros, grid, power, parasitics, corners,
-constraints, exceptions and SDC (see below for what fails).
+constraints, exceptions, SDC and goals, 21 checks (see below for what
+fails; frozen, antenna, rebuilt, levels and faults do not apply).
 
 Open: the layout on the frozen outline. r13 (the table's clock gate as an
 x4 cell, `e907bb8`, on r12's placement) routed globally with no overflow
