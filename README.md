@@ -41,7 +41,7 @@ r10's routed areas to 53.3% (`flow/scripts/floorplan.tcl`).
 
 Closed: the RTL, its specification, the protocol models, the reference
 model and the testbench pass; scan is inserted (24 chains, flushed clean on
-the placed design and on r10's routed netlist). The whole sign-off on r13's
+the placed design and on r10's and r13's routed netlists). The whole sign-off on r13's
 final database (`signoff run`, every check, configuration pointed at that
 build, RTL and constraints of `ee1e9ae`) passes lock, design, bench,
 coverage, mutants, size, structure, equivalence, RTL comparison, gate-level
@@ -112,7 +112,7 @@ clone with an empty HOME, `make test` at `4458c72` passed in 20 min 13 s.
 | placed timing, every mode | WNS no worse than -50 ps at SS | `func`, `bypass`, `mbist` -7.0 ps (TNS -13.4 ps, hold -0.3 ps); `shift` +693 ps | r07, `5bc1fa9` |
 | congestion | routable | global-route overflow 0 in the first and second route (r11 on the same outline with the RAM row below the notch: 2,386) | r12 `a5a4d7e`, r13 `6bf68ae` |
 | static IR drop, each rail | at most 3% at 1.25 times power (2.4% at the workload's) | open: sign-off at the workload's power VDD 3.93% (the notch's left strip), VDD_SW 5.98%, VSS 4.27% (reorder RAM 2, with the locked `macro_mw` added to each macro's Liberty power); own estimate at 1.25 times VDD 4.14%, VDD_SW 1.99%, VSS 2.60% | `r13_whole`; `scripts/ir_estimate`, r13 `75fcd4f` |
-| scan | chains of at most 600 flops, one clock and domain each | 24 chains, 18 to 592 flops; chain check passes on r12's placement; all 24 chains flush clean on r10's routed netlist with the flush's 10 ps flop delay | `scripts/check_chains.tcl`, `scripts/chain_flush` at `d73cc39`, r12, r10 |
+| scan | chains of at most 600 flops, one clock and domain each | 24 chains, 18 to 592 flops; chain check passes on r12's placement and r13's routed database; all 24 chains flush clean on r10's and r13's routed netlists with the flush's 10 ps flop delay | `scripts/check_chains.tcl`, `scripts/chain_flush` at `d73cc39`, r12, r13, r10 |
 | exit criterion | always-on outputs known with the table unknown | pass on the synthesized netlist, after the clock tree (r08) and on the routed netlist (r10), bypass 1.0 beat/cycle; `scan_out[23:18]` left out (data registers without reset end the always-on chains) | `scripts/exit_criterion`, `7039352`, r08 |
 | timing after the clock tree | closed at SS and FF | open: r14 setup -1.1 ps, hold -94.7 ps at FF (a replay queue's scan path that hold repair left, RSZ-0064); r13 setup -94.8 ps (TNS -5.2 ns, the loader's own hash), hold +5.2 ps (placement parasitics) | r14 `fcaf38a`, r13 `e907bb8` |
 | timing after global route | nearly met before detailed routing | r14: setup -46.4 ps (TNS -0.75 ns), hold -3.5 ps at FF, +12.7 ps at SS after repair and the second route; r13: -68.5 ps (TNS -0.67 ns), hold -2.0 ps | r14 `fcaf38a`, r13 `6bf68ae` |
