@@ -101,10 +101,26 @@ the box still had 1,036 gcells at 80% or more (95 at 90% or more; r14 82,
 r15 79). The column does not follow from the placer's density or
 congestion settings.
 
+Where the lanes are pulled
+--------------------------
+
+On r13's routed database, counting the pins of the other units on each
+reorder lane's nets (nets of up to 100 pins): besides the nets that all
+four lanes share (the bank results and the ingress beat, 1,558 to 1,807
+pins of the other lanes, centred near (90, 27) um), each lane's nets reach
+the compactor (342 to 641 pins, centred at x = 128 to 158 um), the lanes'
+front ends (148 to 470, x = 126 to 146 um), the memory BIST (133 to 167)
+and the bypass path (34 to 167, x = 181 to 192 um), and only 30 to 200
+pins of the set banks (x = 42 to 61 um). The pull is to the right, yet the
+lanes' logic sits left of the RAM row: the bottom strip of the switched
+region (30 um tall) holds the RAM row at x = 97 to 155 um, the compactor to
+its right and all four lanes, so the lanes take its left part, and lane 1
+ends in the corner under the left pocket.
+
 Next
 ----
 
-Place the reorder lanes' logic by intent rather than by density: each lane
-beside its RAM in the bottom strip, with room for its own nets, for
-example by a region per lane, or the RAM row moved to where the logic
-lands. Not run yet.
+Place the reorder lanes' logic by intent rather than by density: give the
+bottom strip's contents room (the four lanes, the compactor and the RAM
+row), for example by moving part of them into the band above or by a
+region per lane beside its RAM. Not run yet.
