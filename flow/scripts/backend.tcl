@@ -27,10 +27,12 @@ proc report_stage {stage} {
   global build_dir
   set slow [sta::find_scene slow]
   set fast [sta::find_scene fast]
-  set line [format "%-22s setup WNS %8.1f ps TNS %11.1f ps   hold WNS %7.1f ps TNS %9.1f ps   slow hold WNS %7.1f ps" $stage \
+  # Pins over their slew limit at either corner: r19's sign-off found 10 at SS and 18 at FF, on
+  # nets that this report did not show
+  set line [format "%-22s setup WNS %8.1f ps TNS %11.1f ps   hold WNS %7.1f ps TNS %9.1f ps   slow hold WNS %7.1f ps   slew misses %d" $stage \
     [expr {[sta::worst_slack_scene $slow max] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $slow max] * 1e12}] \
     [expr {[sta::worst_slack_scene $fast min] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $fast min] * 1e12}] \
-    [expr {[sta::worst_slack_scene $slow min] * 1e12}]]
+    [expr {[sta::worst_slack_scene $slow min] * 1e12}] [sta::max_slew_violation_count]]
   puts $line
   set file [open $build_dir/reports/backend_timing.txt a]
   puts $file $line

@@ -185,13 +185,18 @@ proc port_clock_spread {block} {
 }
 
 # Cells are added, and the design routed again, where the swaps leave a setup or hold miss on
-# this extraction or a port register more than 45 ps from the mean, and only when ECO_CELLS is 1
-# (flow/backend.mk): the route that follows costs about as much as the detailed route stage
+# this extraction, a pin over its slew limit at either corner, or a port register more than 45 ps
+# from the mean, and only when ECO_CELLS is 1 (flow/backend.mk): the route that follows costs
+# about as much as the detailed route stage
 set spread [port_clock_spread $block]
-set misses [expr {[worst slow max] < 0 || [worst fast min] < 0 || [worst slow min] < 0 || $spread > 45}]
+set slew_misses [sta::max_slew_violation_count]
+set misses [expr {[worst slow max] < 0 || [worst fast min] < 0 || [worst slow min] < 0 || $slew_misses > 0 || $spread > 45}]
 set add_cells [expr {$misses && [info exists ::env(ECO_CELLS)] && $::env(ECO_CELLS) eq "1"}]
-puts [format "after the swaps: setup %.1f ps, hold %.1f ps at FF and %.1f ps at SS, port clocks within %.1f ps of the mean: %s" \
-  [worst slow max] [worst fast min] [worst slow min] $spread \
+if {$slew_misses > 0} {
+  report_check_types -max_slew -violators > $build_dir/reports/eco_slew_misses.txt
+}
+puts [format "after the swaps: setup %.1f ps, hold %.1f ps at FF and %.1f ps at SS, %d slew misses, port clocks within %.1f ps of the mean: %s" \
+  [worst slow max] [worst fast min] [worst slow min] $slew_misses $spread \
   [expr {!$misses ? "no cell to add" : $add_cells ? "cells to add" : "misses left, cells not added (ECO_CELLS is not 1)"}]]
 
 # Legalize only the added and resized cells, in their domains' rows: the others stay locked
@@ -248,15 +253,21 @@ if {$add_cells} {
   report_stage eco_clocks
 
 
+  # Each repair runs only for its own kind of miss, so that a few slew misses do not bring a hold
+  # repair at its margin, whose buffers would touch hundreds of nets for the route that follows
   repair_design
-  repair_timing -setup -verbose
+  if {[worst slow max] < 0} {
+    repair_timing -setup -verbose
+  }
   # Legalize before hold repair, whose own legalization stops on cells outside their domain's rows
   # (DPL-0036 in r12's global route stage)
   legalize_changes $block $masters
   # Bound hold repair at 2% of the cells, twice the global route stage's bound; reaching the bound
   # (RSZ-0060) leaves the buffers in place
-  if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 -verbose} message]} {
-    puts "hold repair stopped: $message"
+  if {[worst fast min] < 0 || [worst slow min] < 0} {
+    if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 -verbose} message]} {
+      puts "hold repair stopped: $message"
+    }
   }
   set changed [legalize_changes $block $masters]
   check_placement -verbose

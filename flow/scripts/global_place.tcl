@@ -24,9 +24,9 @@ buffer_ports -inputs -outputs
 # Give the static test inputs a port buffer and a switched-domain branch of their own.
 #
 # r18's sign-off found 150 slew misses at SS, 130 of them on the trees of scan_en and scan_mode
-# (up to 557 ps against 320). buffer_ports skips scan_mode, which the functional constraints hold
-# by case analysis, and repair leaves a net that a port drives as it is, so the port drove eight
-# pins across 264 um. On scan_en, repair built one tree over the always-on and the switched flops
+# (up to 557 ps against 320). buffer_ports skipped scan_mode, which the functional constraints held
+# by case analysis up to r19 (constraints.tcl now leaves it free), and repair leaves a net that a
+# port drives as it is, so the port drove eight pins across 264 um. On scan_en, repair built one tree over the always-on and the switched flops
 # together; a buffer with loads in both domains joins the always-on one and moves to its strips
 # and pockets, so that such buffers in the left pocket drove loads 150 um away into the region.
 # Here each of the two nets gets a port buffer, and the loads in the switched domain move to a
@@ -49,10 +49,7 @@ proc split_static_inputs {block ports} {
     } else {
       set buffer [odb::dbInst_create $block $master "${port}_port_buffer"]
       set driven [odb::dbNet_create $block "${port}_buffered"]
-      foreach iterm $iterms {
-        $iterm disconnect
-        $iterm connect $driven
-      }
+      move_iterms $iterms $driven
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $driven
     }
@@ -75,10 +72,7 @@ proc split_static_inputs {block ports} {
     }
     set branch [odb::dbInst_create $block $master "${port}_table_buffer"]
     set branch_net [odb::dbNet_create $block "${port}_table"]
-    foreach iterm $table_loads {
-      $iterm disconnect
-      $iterm connect $branch_net
-    }
+    move_iterms $table_loads $branch_net
     [$branch findITerm A] connect $driven
     [$branch findITerm Y] connect $branch_net
     $table_group addInst $branch
@@ -92,8 +86,16 @@ split_static_inputs $block {scan_en scan_mode}
 # lane 1's logic pack at 65 to 73% in 5 um bins at the lower left corner of the switched region,
 # with the design's highest pin density there; r13's global route used 80 to 99% of that column
 # and its detailed route left 1,850 of 2,606 markers in it. 0.58 spreads the same cells further.
-global_placement -timing_driven -routability_driven -timing_driven_net_reweight_overflow {40} -keep_resize_below_overflow 0 \
-  -density 0.58 -max_phi_coef 1.04
+#
+# PLACE_ROUTABILITY = 0 (make test, see flow/flow.mk) leaves out the routability mode, whose
+# rounds of congestion estimates take over half of this stage's time; the flow places with it.
+proc place_cells {} {
+  set routability [expr {![info exists ::env(PLACE_ROUTABILITY)] || $::env(PLACE_ROUTABILITY) ne "0"}]
+  puts "global placement [expr {$routability ? "with" : "without"}] the routability mode"
+  global_placement -timing_driven {*}[expr {$routability ? "-routability_driven" : ""}] \
+    -timing_driven_net_reweight_overflow {40} -keep_resize_below_overflow 0 -density 0.58 -max_phi_coef 1.04
+}
+place_cells
 
 # The placer fences the switched region by its bounding box, which takes in the always-on pockets
 # and strips and the notch, so a tenth of the switched cells land there; moving them into the
@@ -147,8 +149,7 @@ proc place_switched_again {block} {
       [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
   }
   puts "second placement of the switched cells: [llength $held] always-on cells held, [llength $blockages] boxes outside the region blocked"
-  global_placement -timing_driven -routability_driven -timing_driven_net_reweight_overflow {40} -keep_resize_below_overflow 0 \
-    -density 0.58 -max_phi_coef 1.04
+  place_cells
   foreach blockage $blockages {
     odb::dbBlockage_destroy $blockage
   }
@@ -335,6 +336,12 @@ report_tns
 report_wns
 report_worst_slack -max
 report_checks -path_delay max -format full_clock_expanded -fields {fanout capacitance slew} > $build_dir/reports/global_place_timing.txt
+
+# Check that every supply net is one connected grid (moved here from the power stage, where the
+# unplaced cells made it take 3 minutes; the placed cells are left out by -floorplanning)
+foreach net {VDD VDD_SW VSS} {
+  check_power_grid -net $net -floorplanning
+}
 
 write_db $build_dir/4_1_global_place.odb.new
 file rename -force $build_dir/4_1_global_place.odb.new $build_dir/4_1_global_place.odb

@@ -66,6 +66,27 @@ connect_supplies $block
 
 # Route again, every net, on the repaired and legalized design
 route_globally $replay_nets $build_dir/reports/global_route.txt
+
+# Repair slew once more on the second route's guides, and route the changed nets again. The repair
+# above works on the first route's guides, ahead of the setup and hold buffers and of the second
+# route: r19 left this stage with pins over the limit that its detailed route's extraction and
+# sign-off confirmed, reorder RAM 2's inverter _463_ (324 ps here, 341 ps at sign-off) and set
+# bank 6's _400_ (318 ps, 320.4 ps).
+estimate_parasitics -global_routing
+set slew_misses [sta::max_slew_violation_count]
+puts "slew misses on the second route: $slew_misses"
+if {$slew_misses > 0} {
+  global_route -start_incremental
+  repair_design -slew_margin 20 -cap_margin 10
+  assign_added_cells $block
+  move_into_domains $block
+  legalize $block 5_2_global_route
+  check_placement -verbose
+  connect_supplies $block
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+  puts "slew misses after the repair: [sta::max_slew_violation_count]"
+}
 write_db $build_dir/5_2_global_route.odb.new
 file rename -force $build_dir/5_2_global_route.odb.new $build_dir/5_2_global_route.odb
 

@@ -155,9 +155,26 @@ foreach box $always_on_boxes {
   lset m8_straps $best 1 VDD
 }
 
-# M9: VDD on the slots under each pocket's bump, which feeds across its 16 um pad
+# M9: VDD on the slots under each pocket's bump, which feeds across its 16 um pad.
+#
+# A tall always-on box away from the core's edges, narrower than 10 um (the strip along the
+# notch's left edge), is skipped by local_vdd below, so up to r19 its VDD ran up one 0.544 um M7
+# strap from the ingress pocket: the IR estimate's worst VDD point (4.40% at 1.25 times power) was
+# the top of that strip. Such a box takes a VDD and VSS pair of M9 straps centred on it along the
+# whole core, as the short boxes take on M8, which joins the strip's M8 stubs to VDD's M8 straps
+# through the ingress pocket and along the bottom edge. Boxes on the core's edges keep their
+# straps, on which the sign-off configuration's feed points lie.
+set fixed_m9 {}
+foreach box $always_on_boxes {
+  lassign $box x1 y1 x2 y2
+  if {$y2 - $y1 > $x2 - $x1 && $x2 - $x1 < 10.0 && $x1 > $core_x1 + 10.0 && $x2 < $core_x2 - 10.0} {
+    set middle [expr {($x1 + $x2) / 2}]
+    lappend fixed_m9 [list [format %.3f [expr {$middle - $strap_width - 0.55}]] VDD] \
+      [list [format %.3f [expr {$middle + 0.55}]] VSS]
+  }
+}
 set pad 16.0
-set m9_straps [plan_straps $core_x1 $core_x2 {}]
+set m9_straps [plan_straps $core_x1 $core_x2 $fixed_m9]
 set pocket_slots [dict create]
 foreach site [[odb::dbStringProperty_find $block vdd_bump_sites] getValue] \
   pocket [[odb::dbStringProperty_find $block pockets] getValue] {
@@ -313,10 +330,8 @@ add_pdn_connect -grid mesh -layers {M7 M8}
 add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch 0.114
 pdngen
 
-# Check that every supply net is one connected grid
-foreach net {VDD VDD_SW VSS} {
-  check_power_grid -net $net
-}
+# Whether every supply net is one connected grid is checked at the end of global placement: here,
+# with the cells not yet placed, the check took 3 of the stage's 4 minutes, with -floorplanning too
 
 # Move signal pins off the ends of the straps on their layer.
 #

@@ -463,10 +463,7 @@ proc scan_port_buffers {block} {
     # buffer's input, and the written netlist joined the two into a loop (r18's sign-off).
     set buffer [odb::dbInst_create $block $master "scan_port_buffer_${direction}_$bit"]
     set inner [odb::dbNet_create $block "scan_port_${direction}_$bit"]
-    foreach iterm $iterms {
-      $iterm disconnect
-      $iterm connect $inner
-    }
+    move_iterms $iterms $inner
     if {$direction eq "in"} {
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $inner

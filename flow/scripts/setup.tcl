@@ -40,6 +40,14 @@ proc read_flow_constraints {} {
   unset_case_analysis [get_ports scan_en]
 }
 
+# Move instance pins to another net
+proc move_iterms {iterms net} {
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
 # Boxes of the switched region, {x1 y1 x2 y2} in microns
 proc region_boxes {block} {
   set dbu [$block getDbUnitsPerMicron]
