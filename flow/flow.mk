@@ -54,14 +54,16 @@ $(FLOW_BUILD)/hash/global_place: $(FLOW_BUILD)/hash/pdn FORCE
 $(FLOW_BUILD)/hash/detail_place: $(FLOW_BUILD)/hash/global_place FORCE
 	$(call update_hash,$< flow/scripts/detail_place.tcl flow/scripts/constraints.tcl,)
 
-# Synthesis by OpenROAD-flow-scripts
+# Synthesis by OpenROAD-flow-scripts. Its two steps are goals of one make with no rule between
+# them, so that make runs with one job: under make test's jobs it started the second before the first
+# had written its file. The steps use $(FLOW_THREADS) threads of their own.
 synth: $(SYNTH_NETLIST)
 
 $(SYNTH_NETLIST): $(FLOW_BUILD)/hash/synth
 	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
 	echo "== synthesis ($(FLOW_THREADS) threads)"
 	start=$$(date +%s)
-	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
+	$(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
 	  WORK_HOME=$(abspath $(ORFS_WORK)) NUM_CORES=$(FLOW_THREADS) \
 	  DONT_USE_CELLS='$(SYNTH_DONT_USE)' do-yosys-canonicalize do-yosys 2>&1 | tee $(FLOW_BUILD)/logs/1_synth.log
 	echo "1_synth $$(( $$(date +%s) - start )) s at $(FLOW_THREADS) threads" | tee -a $(FLOW_BUILD)/reports/runtimes.txt
