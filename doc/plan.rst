@@ -238,7 +238,11 @@ can stand only in its pockets and strips: in r18 such buffers in the left
 pocket drove loads 150 um away inside the region, and ``scan_mode``, which
 the functional constraints hold by case analysis and so had no port
 buffer, drove eight pins across 264 um from its pin; 130 of r18's 150 slew
-misses at sign-off lay on those two trees.
+misses at sign-off lay on those two trees. Every sign-off mode holds both
+inputs constant, and a constant net is no repair target: r19 still left
+``scan_mode``'s clamp gates at 396 ps against 320. From r20 the
+implementation stages leave both free (setup from them untimed, hold
+timed), so that repair sees their trees.
 
 The static drop must stay within 3% on each rail at 1.25 times the power of
 the sustained workload, with every bank reading each cycle (3.0 mW per set
@@ -281,7 +285,14 @@ The floorplan script places the regions and macros from the data flow:
   along the edges, and the power stage moves each pin that comes within
   0.15 um of a strap on its layer by whole tracks along its edge (since
   r19; r18's detailed route left 10 of its 11 markers at four ingress pins
-  0.056 um above the end of an M5 VDD strap).
+  0.056 um above the end of an M5 VDD strap). The strip along the notch's
+  left edge, 6.48 um wide, is too narrow for the upper mesh's VDD pieces, so
+  up to r19 its VDD ran up a single 0.544 um M7 strap from the ingress
+  pocket, and the IR estimate's worst VDD point was its top end (4.40% at
+  1.25 times power on r19's final database). From r20 it takes a VDD and
+  VSS pair of M9 straps centred on it along the whole core, which joins its
+  M8 stubs to VDD's M8 straps through the ingress pocket and along the
+  bottom edge.
 * Egress pocket on the bottom edge below the notch, with the egress pins.
 * Left pocket with the TAP and power pins, the test-data register and the
   sequencer.

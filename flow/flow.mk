@@ -1,6 +1,6 @@
 # Implementation flow through placement
 
-FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD := build/flow
 FLOW_THREADS ?= 8
 # Global placement's routability mode: 1 in the flow, 0 in make test (see global_place.tcl)
