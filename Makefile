@@ -14,12 +14,12 @@ SIGNOFF_CORES ?= 8
 # Run the checks that CI runs on every landing. The bench checks and the flow up to global
 # placement run side by side, as do the four checks of the placed design: one after the other
 # they took 28 minutes (1,687 s at 32937ef), over CI's 20. Lines of the steps interleave; each
-# flow stage keeps its whole log in build/flow/logs. The placement omits the routability mode
-# (PLACE_ROUTABILITY, see flow/scripts/global_place.tcl).
+# flow stage keeps its whole log in build/flow/logs. The placement is by wire length alone
+# (PLACE_QUICK, see flow/scripts/global_place.tcl).
 TEST_JOBS ?= 4
 test:
 	@start=$$(date +%s)
-	$(MAKE) --no-print-directory -j $(TEST_JOBS) --output-sync=line PLACE_ROUTABILITY=0 test-steps
+	$(MAKE) --no-print-directory -j $(TEST_JOBS) --output-sync=line PLACE_QUICK=1 test-steps
 	echo "make test: all steps passed in $$(( $$(date +%s) - start )) s"
 
 test-steps: test-model bench-ci held-data place-ci early floorplan-check chain-check

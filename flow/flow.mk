@@ -3,8 +3,8 @@
 export FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD := build/flow
 FLOW_THREADS ?= 8
-# Global placement's routability mode: 1 in the flow, 0 in make test (see global_place.tcl)
-PLACE_ROUTABILITY ?= 1
+# Global placement by wire length alone: 0 in the flow, 1 in make test (see global_place.tcl)
+PLACE_QUICK ?= 0
 OPENROAD_RUN := FLOW_BUILD_DIR=$(abspath $(FLOW_BUILD)) FLOW_THREADS=$(FLOW_THREADS) openroad -no_splash -no_init -threads $(FLOW_THREADS) -exit
 
 ORFS_WORK := $(FLOW_BUILD)/orfs
@@ -49,7 +49,7 @@ $(FLOW_BUILD)/hash/pdn: $(FLOW_BUILD)/hash/floorplan FORCE
 	$(call update_hash,$< flow/scripts/pdn.tcl,)
 
 $(FLOW_BUILD)/hash/global_place: $(FLOW_BUILD)/hash/pdn FORCE
-	$(call update_hash,$< flow/scripts/global_place.tcl flow/scripts/constraints.tcl,routability $(PLACE_ROUTABILITY))
+	$(call update_hash,$< flow/scripts/global_place.tcl flow/scripts/constraints.tcl,quick $(PLACE_QUICK))
 
 $(FLOW_BUILD)/hash/detail_place: $(FLOW_BUILD)/hash/global_place FORCE
 	$(call update_hash,$< flow/scripts/detail_place.tcl flow/scripts/constraints.tcl,)
@@ -83,7 +83,7 @@ $(PDN_DB): $(FLOW_BUILD)/hash/pdn | $(FLOORPLAN_DB)
 global-place: $(GLOBAL_PLACE_DB)
 
 $(GLOBAL_PLACE_DB): $(FLOW_BUILD)/hash/global_place | $(PDN_DB)
-	@export PLACE_ROUTABILITY=$(PLACE_ROUTABILITY)
+	@export PLACE_QUICK=$(PLACE_QUICK)
 	$(call run_stage,4_1_global_place,flow/scripts/global_place.tcl)
 
 place: $(DETAIL_PLACE_DB)

@@ -87,13 +87,20 @@ split_static_inputs $block {scan_en scan_mode}
 # with the design's highest pin density there; r13's global route used 80 to 99% of that column
 # and its detailed route left 1,850 of 2,606 markers in it. 0.58 spreads the same cells further.
 #
-# PLACE_ROUTABILITY = 0 (make test, see flow/flow.mk) leaves out the routability mode, whose
-# rounds of congestion estimates take over half of this stage's time; the flow places with it.
+# PLACE_QUICK = 1 (make test, see Makefile) places by wire length alone, without the timing and
+# routability modes. The routability mode's rounds of congestion estimates took over half of this
+# stage's 6.5 minutes in r19. The timing mode's reweighting, due at 40% overflow, ran in neither
+# placement of r19 or r20 (their logs show no timing-driven iteration, the cause not read); without
+# the routability mode it ran a virtual repair of the whole design in each placement, at 200 s each
+# (profile of 410ab6e, 6 threads).
 proc place_cells {} {
-  set routability [expr {![info exists ::env(PLACE_ROUTABILITY)] || $::env(PLACE_ROUTABILITY) ne "0"}]
-  puts "global placement [expr {$routability ? "with" : "without"}] the routability mode"
-  global_placement -timing_driven {*}[expr {$routability ? "-routability_driven" : ""}] \
-    -timing_driven_net_reweight_overflow {40} -keep_resize_below_overflow 0 -density 0.58 -max_phi_coef 1.04
+  if {[info exists ::env(PLACE_QUICK)] && $::env(PLACE_QUICK) eq "1"} {
+    puts "global placement by wire length alone (PLACE_QUICK)"
+    global_placement -keep_resize_below_overflow 0 -density 0.58 -max_phi_coef 1.04
+  } else {
+    global_placement -timing_driven -routability_driven -timing_driven_net_reweight_overflow {40} \
+      -keep_resize_below_overflow 0 -density 0.58 -max_phi_coef 1.04
+  }
 }
 place_cells
 
