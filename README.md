@@ -100,10 +100,26 @@ unchanged). Cells are added, and the design routed again, only with
 (r13e, t21). Flat timing across a hierarchy does not apply, because the
 block is one level. The SDC sets no slew limit, so the plan's own
 clock-pin slew script does not apply; sign-off's clocks check holds
-clock-pin slew at TT to 60 ps. In a clean clone with an empty HOME,
-`make test` at `32937ef` passed in 28 min 7 s, over the 20 minutes that CI
-allows for (at `7d1e330` in 21 min 31 s beside r19's clock tree and global
-route, at `d944002` in 20 min 16 s); where the time went was not yet read.
+clock-pin slew at TT to 60 ps.
+
+`make test` took 28 min 7 s at `32937ef` in a clean clone with an empty
+HOME, over the 20 minutes that CI allows for. Read from that run's logs,
+its steps ran one after the other: the bench checks 5 min (the mutants
+4 min of it), synthesis 3.6 min, the power grid 4 min (3 of them in the
+grid's connection check, which the unplaced cells slow down), global
+placement 9 min (its routability mode's rounds over half of it), the
+placed design's checks 2 min and `signoff --early` 3 min. Since `410ab6e`
+the bench checks run beside the flow and the four checks of the placed
+design side by side (`TEST_JOBS`, 4), the power stage leaves the grid check
+to the end of placement, where it took 8 s, and since `9faa274`
+`make test` places by wire length alone (`PLACE_QUICK=1`; the flow keeps
+the timing and routability modes, and `make signoff` runs the floorplan and
+chain checks on the flow's own final database). At `9faa274`, in a clean clone with an empty HOME and no
+other environment than PATH, `make test` passed in 1,010 s (16 min 50 s)
+beside r20's clock tree stage (8 threads): synthesis 284 s, floorplan 28 s,
+power grid 79 s, global placement 396 s, then `signoff --early` about
+190 s. The previous landing's CI run took 2,034 s where the clean clone
+here took 1,687 s, so CI may take about a fifth longer than these figures.
 
 The earlier whole sign-offs are summarized in `runs/r18_whole_signoff.txt`
 and `runs/r13_whole_signoff.txt`, with their records in `runs/`.
@@ -204,11 +220,13 @@ The test command is `make test`. It runs the reference model's tests,
 `signoff run signoff/inlist_filter.toml --only lock,design,bench,mutants`,
 the held-data assertion on every bench run (`scripts/held_data_check`),
 the flow through global placement (synthesis, floorplan with the scan flop
-swap, power grid, global placement with the chain stitch) with its checks
-(unconstrained endpoints, constraints that match nothing, illegal macros,
-unconnected supplies), `signoff run --early` on the placed database, the
-floorplan check and the scan chain check. `.ci/run` installs what it needs,
-starts from an empty `build/` and calls `make test`.
+swap, power grid, global placement with the chain stitch, here by wire
+length alone) with its checks (unconstrained endpoints, constraints that
+match nothing, illegal macros, unconnected supplies), `signoff run --early`
+on the placed database, the floorplan check and the scan chain check. The
+steps run side by side as make jobs (`TEST_JOBS`, 4), so their lines
+interleave; each flow stage's whole log is in `build/flow/logs/`. `.ci/run`
+installs what it needs, starts from an empty `build/` and calls `make test`.
 
 Other targets:
 
