@@ -15,7 +15,12 @@ set dbu [$block getDbUnitsPerMicron]
 set_dont_use $dont_use_cells
 set_routing_layers -signal M2-M7 -clock M6-M7
 
-set hold_margin 15
+# Hold margin of the cell-adding repair: 0 ps, since the guard band on the input-capture registers
+# (below) already stands for the extraction's difference from sign-off there. With 15 ps every
+# endpoint within 15 ps of hold at FF takes buffers, and each net that they touch goes to the route
+# that follows, where on r19's routed database the guarded hold after the swaps missed at a single
+# endpoint (-11.4 ps, TNS -11.4 ps).
+set hold_margin 0
 
 set original_cells [dict create]
 foreach inst [$block getInsts] {
