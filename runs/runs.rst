@@ -234,6 +234,20 @@ ones with the scan enable free for hold).
      - no router marker; sign-off routing, DRC, LVS pass; 26 checks pass,
        electrical (10 slew misses) and IR fail
      -
+   * - r20
+     - ``410ab6e``, ECO ``5b1813a`` (swaps only, the cell path stalled)
+     - ``scan_mode`` free, slew repair after the second route, M9 pair on
+       the notch's strip; whole sign-off running at this landing (IR
+       estimate at detailed placement: VDD 2.68%, VDD_SW 1.69%, VSS 1.20%)
+     - 0.0 detailed placement, -0.1 after the tree, -95.3 first route,
+       +19.4 second route, -0.2 routed, +11.8 after the swaps
+     - 0 after the second route
+     - -51.2 after the tree, -13.8 after the second route (guard band
+       included, repair at its bound), -3.7 routed, +3.1 after the swaps
+     - 0 (both routes), wire 944,674 um
+     - no router marker after six rounds; 7 slew misses on the routed
+       extraction
+     -
 
 Records: :doc:`r01_first_synthesis`, :doc:`r02_first_global_placement`,
 :doc:`r03_placed_timing`, :doc:`r04_fanout_fixes`, :doc:`r05_placement_repair`,
@@ -242,4 +256,4 @@ Records: :doc:`r01_first_synthesis`, :doc:`r02_first_global_placement`,
 :doc:`r13e_eco`, :doc:`r14_spread_placement` (with r15 and r16),
 :doc:`r17_spread_fill` (with the trials t17 to t21), :doc:`r18_region_placement`
 (with the trial t22 and r18_whole), :doc:`r19_signoff_fixes` (with the trial t23 and
-r19_whole).
+r19_whole), :doc:`r20_slew_ir`.

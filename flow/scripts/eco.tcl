@@ -266,15 +266,21 @@ if {$add_cells} {
   }
   # Legalize before hold repair, whose own legalization stops on cells outside their domain's rows
   # (DPL-0036 in r12's global route stage)
-  legalize_changes $block $masters
+  set changed [legalize_changes $block $masters]
   # Bound hold repair at 2% of the cells, twice the global route stage's bound; reaching the bound
   # (RSZ-0060) leaves the buffers in place
-  if {[worst fast min] < 0 || [worst slow min] < 0} {
+  set hold_repaired [expr {[worst fast min] < 0 || [worst slow min] < 0}]
+  if {$hold_repaired} {
     if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 -verbose} message]} {
       puts "hold repair stopped: $message"
     }
   }
-  set changed [legalize_changes $block $masters]
+  # Legalize again only after a hold repair: on r20 the second legalization of the same two slew
+  # buffers, with nothing new to place, ran in OpenDP's annealing of the region's group for over 20
+  # minutes without an end (runs/r20_eco_cells_stall.txt), where the first had placed them at once
+  if {$hold_repaired} {
+    set changed [legalize_changes $block $masters]
+  }
   check_placement -verbose
   puts "cells added or resized by the ECO: [dict size $changed]"
 

@@ -73,6 +73,28 @@ Open (`r19_whole`, SIGNOFF FAIL):
   that limit misstates the requirements and stays a pending item.
 * record: no `runs/signoff.csv` row, since electrical and IR fail.
 
+**Run r20 (under way when this landed).** r20 takes r19's slew and VDD
+misses to their causes (`runs/r20_slew_ir.rst`): `scan_mode` is left free
+in the implementation constraints, as `scan_en` is, so that repair sees its
+tree; the global route stage repairs slew again after its second route; the
+strip along the notch's left edge gets a VDD and VSS pair of M9 straps
+(its VDD ran up one 0.544 um M7 strap); each stage's timing line counts slew
+misses. Flow at `410ab6e` to the detailed route, ECO and finish at
+`5b1813a`, 8 threads. Measured so far: global route setup +19.4 ps, hold
+-13.8 ps at FF with the guard band, 0 slew misses, no overflow; detailed
+route 0 markers after six rounds (2 h 35 min), setup -0.2 ps, 7 slew
+misses on its extraction; the ECO's threshold swaps (90 for setup, 80 for
+hold) reached setup +11.8 ps and hold +3.1 ps at FF, +2.7 ps at SS. The IR
+estimate on its detailed placement reads VDD 2.68%, VDD_SW 1.69%, VSS
+1.20% at 1.25 times power (within 3%; r19's final database: VDD 4.40%).
+The ECO's cell path (`ECO_CELLS=1`) buffered the 2 nets of the 7 slew
+misses, but its second legalization stalled in OpenDP's annealing of the
+region's group and was stopped after 20 minutes; the ECO ran again with
+swaps only, so those 2 nets stand as routed. `eco.tcl` now legalizes a
+second time only after a hold repair (untried). r20's whole sign-off was
+running when this landed; until it ends, `r19_whole` is the latest whole
+sign-off and the pending rows give its figures.
+
 Each miss stands in `signoff/pending` with its figure. How r19 took r18's
 misses (`r18_whole`: setup -23.0 ps, hold -8.5 ps, port skew 64.1 ps, 150
 slew misses, 11 routing markers, and 18 loops on the scan ports' net names)
@@ -162,6 +184,18 @@ output port:
 | 92 | `seen_low` in `u_bist_control` toggles | identical ports on every run: a BIST run cannot start while the table's done is still 1 |
 | 99 | `seen_low` inverted | done rises one core cycle later at the end of a run of about 2,600 cycles, read through the synchronized TAP |
 
+The ECO's cell path stalled on r20 (above): its second legalization, with
+every unchanged cell locked, ran in OpenDP's annealing of the switched
+region's group for over 20 minutes; the fix in `eco.tcl` (no second
+legalization without a hold repair) has not run yet, and the first
+legalization may meet the same stall on another design state. `make test`
+places by wire length alone, so its floorplan and chain checks and
+`signoff --early` judge a placement that differs from the flow's; the
+flow's own final database gets the floorplan and chain checks in `make
+signoff`. The flow's placement asks for the timing-driven mode, but in r19
+and r20 its reweighting never ran (no timing-driven iteration in their
+logs); the cause was not read.
+
 Other gaps: the exit criterion leaves out `scan_out[23:18]`, whose
 always-on chains end on data registers without reset. The floorplan check
 judges its `keepouts` item against the pending row, which is for the
@@ -235,7 +269,7 @@ Other targets:
 | `make bench` | the testbench under `signoff` |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make synth`, `floorplan`, `pdn`, `global-place`, `place` | the flow stages, each saving a database under `build/flow/` (or the folder given as `FLOW_BUILD=DIR` on make's command line; the sign-off configuration reads `build/flow/`) and rerun only when the content of its inputs changes |
-| `make cts`, `global-route`, `detail-route`, `eco`, `finish` | the back-end stages (`BACKEND_THREADS`, 4 by default; detailed routing of r10 ran at 8), each saving a database; `global-route` runs the first route and then the repair and second route; `eco` swaps threshold flavours on the paths under a 10 ps setup or 5 ps hold margin (`eco.tcl`; the flavours share their layout, so no wire changes) and keeps the routed wires; with `ECO_CELLS=1` it also repairs with added and moved cells where misses remain and routes the design again (`eco_route.tcl`, about as long as the detailed route; rerun up to five times, with the net of each pin that the router found without an access point unrouted) |
+| `make cts`, `global-route`, `detail-route`, `eco`, `finish` | the back-end stages (`BACKEND_THREADS`, 4 by default; detailed routing of r10 ran at 8), each saving a database; `global-route` runs the first route and then the repair and second route; `eco` swaps threshold flavours on the paths under a 10 ps setup or 5 ps hold margin (`eco.tcl`; the flavours share their layout, so no wire changes) and keeps the routed wires; with `ECO_CELLS=1` it also repairs with added and moved cells where misses remain (slew on the extraction, setup, hold at 0 ps margin over the input guard band, each repair only for its own kind of miss) and routes the design again (`eco_route.tcl`, about as long as the detailed route; rerun up to five times, with the net of each pin that the router found without an access point unrouted) |
 | `make signoff` | every stage to GDS, then `signoff run signoff/inlist_filter.toml` and the project's own checks on the final database |
 | `make flow-timing` | slack of every mode at the slow corner on the placed design |
 | `make ir-estimate` | IR estimate of the three supply nets from the bumps, with maps |
