@@ -157,3 +157,22 @@ those 2 nets as the detailed route left them. The stalled stage's log is
 in ``runs/r20_eco_cells_stall.txt``, with that stack. A legalization of a
 few added cells that does not anneal the whole group is still to be
 written.
+
+The ECO and finish run again with swaps only: ECO 334 s (the same 170
+swaps, no net to reroute, so the detailed route's wires stand; 413 s for
+the routing part's own reports), finish 81 s.
+
+.. image:: placement_r20.png
+
+r20's detailed placement (``scripts/placement_png.py``), coloured as in the
+README.
+
+.. image:: route_usage_r20.png
+
+The global route stage's usage of M2 to M7 per gcell (green to red with the
+usage, white where a layer overflows; none does), as the stage wrote it.
+
+.. image:: layout_r20_final.png
+
+The final layout from its DEF (``scripts/layout_picture.py``, M8 and M9
+hidden).
