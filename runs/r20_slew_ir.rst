@@ -158,6 +158,12 @@ in ``runs/r20_eco_cells_stall.txt``, with that stack. A legalization of a
 few added cells that does not anneal the whole group is still to be
 written.
 
+The 7 slew misses left on the extraction (``eco_slew_misses.txt``, SS):
+six loads of one net in the bypass path's compactor,
+``u_bypass_path/u_compactor/_579_/A1`` and five others at 327 to 332 ps,
+and set bank 7's ``_353_/A`` at 324.5 ps, against 320. None of r19's
+misses is among them.
+
 The ECO and finish run again with swaps only: ECO 334 s (the same 170
 swaps, no net to reroute, so the detailed route's wires stand; 413 s for
 the routing part's own reports), finish 81 s.
