@@ -182,3 +182,57 @@ usage, white where a layer overflows; none does), as the stage wrote it.
 
 The final layout from its DEF (``scripts/layout_picture.py``, M8 and M9
 hidden).
+
+Whole sign-off
+--------------
+
+``r20_whole``: ``signoff run`` with every check on r20's final database
+(configuration pointed at that build, run from the run's snapshot of
+``5b1813a``), ``-j 12``, beside the own checks; console lines in
+``r20_whole_signoff.txt``. Lock read "there is no ../shared/lock" from the
+snapshot's folder; the same configuration run from the checkout
+(``signoff run --only lock``) passes it, 1 of 1.
+
+- slack passes in all four modes at SS, TT and FF: setup +11.8 ps at SS,
+  +154.1 ps at TT, +199.4 ps at FF; hold +2.7 ps at SS, +6.4 ps at TT,
+  +4.3 ps at FF (``shift``: setup +687.2 ps at SS). The flow's own figures
+  after the ECO were +11.8 ps and +2.7 ps at SS, +3.1 ps at FF.
+- electrical: 7 slew misses at SS, 6 at TT, 22 at FF (r19: 10, 7, 18),
+  the same pins as the flow's extraction at SS: the bypass compactor's
+  net (``_579_/A1`` 331.6 ps at SS, 343.0 ps at FF) and set bank 7's
+  ``_353_/A``. None of r19's misses is left.
+- ir at the workload's power: VDD 3.48% at ``clkbuf_4_5__f_core_clk_regs``,
+  (108.4, 7.3) um, on the bottom strip (r19: 4.26% at the top of the
+  notch's left strip), VDD_SW 5.93% and VSS 4.24% at reorder RAM 2
+  (r19: 5.90%, 4.24%), against 2.4%; the macros carry the locked
+  ``macro_mw`` on top of their Liberty power.
+- clocks pass: port skew 34.3 ps at SS, 41.6 ps at TT, 44.1 ps at FF
+  against 50 (the latest port register ``u_power_sequencer/ack_pin``;
+  r19: 43.6, 38.9, 40.5 ps), clock-pin slew 39.3 ps at TT against 60.
+- routing (6 of 6), DRC, LVS, structure, equivalence, RTL comparison,
+  gate-level simulation, crossings, placement, macros, grid, power,
+  parasitics, corners, constraints, exceptions, SDC and goals pass: 25
+  checks in all, with design, bench, coverage, mutants and size; record
+  fails (no row), 82 min.
+
+Own checks
+----------
+
+On r20's final database (``make own-checks`` beside the sign-off): chain
+check passes (24 chains, 13,380 flops) and all 24 chains flush clean
+(122 s); SLVT 1.0% of 93,206 standard cells; the floorplan check passes all
+items but ``keepouts``, which finds 0 cells and asks for the pending row
+(for the placed design) to go, as on r19; utilization 53.1% of the L
+(cells and taps 13,862 um2, macros 6,554 um2); the exit criterion passes on
+the final netlist, and on the synthesized netlist when run with
+``NETLIST`` set to it (the make run looked under the snapshot's own
+``build/flow``); the four-state reset run passes; the IR estimate at 1.25
+times power gives VDD 3.53% (fails 3%; ``clkbuf_leaf_137_core_clk_regs``
+at (117.9, 4.6) um, the bottom strip), VDD_SW 1.83%, VSS 1.97%.
+
+The strip's M9 pair took VDD's worst point off the notch's left strip
+(4.40% to under 3.53% everywhere); the bottom strip, 6.48 um high between
+the left pocket's and the egress pocket's bumps about 250 um apart, is now
+the worst place: its M8 VDD strap is fed from the left pocket, from the
+egress pocket and, since r20, from the new M9 strap at x = 175 um, and the
+worst point lies between the left pocket and that strap.

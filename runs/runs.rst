@@ -237,16 +237,19 @@ ones with the scan enable free for hold).
    * - r20
      - ``410ab6e``, ECO ``5b1813a`` (swaps only, the cell path stalled)
      - ``scan_mode`` free, slew repair after the second route, M9 pair on
-       the notch's strip; whole sign-off running at this landing (IR
-       estimate at detailed placement: VDD 2.68%, VDD_SW 1.69%, VSS 1.20%)
+       the notch's strip; whole sign-off ``r20_whole`` after the ECO's
+       threshold swaps
      - 0.0 detailed placement, -0.1 after the tree, -95.3 first route,
-       +19.4 second route, -0.2 routed, +11.8 after the swaps
+       +19.4 second route, -0.2 routed, +11.8 after the swaps; sign-off
+       +11.8 at SS
      - 0 after the second route
      - -51.2 after the tree, -13.8 after the second route (guard band
-       included, repair at its bound), -3.7 routed, +3.1 after the swaps
+       included, repair at its bound), -3.7 routed, +3.1 after the swaps;
+       sign-off +4.3 at FF, +2.7 at SS
      - 0 (both routes), wire 944,674 um
-     - no router marker after six rounds; 7 slew misses on the routed
-       extraction
+     - no router marker after six rounds; sign-off routing, DRC, LVS
+       pass; 25 checks pass, electrical (7 slew misses) and IR (VDD
+       3.48%) fail
      -
 
 Records: :doc:`r01_first_synthesis`, :doc:`r02_first_global_placement`,

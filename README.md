@@ -9,9 +9,9 @@ switched supply domain (`VDD_SW`) that can be powered off while rows stream
 through the always-on bypass. It is built in ASAP7 for 1.0 GHz, flat, with
 12 SRAM macros.
 
-![Placement of run r19](runs/placement_r19.png)
+![Placement of run r20](runs/placement_r20.png)
 
-The picture shows run r19 after detailed placement on the frozen outline,
+The picture shows run r20 after detailed placement on the frozen outline,
 drawn by `scripts/placement_png.py` from the database: the L-shaped outline
 with the page decoder's notch at the upper right (grey), sub-table 0's banks
 along the top and sub-table 1's in the lower leg, the four reorder buffers
@@ -20,8 +20,8 @@ corner, and the cells coloured by unit: lanes blue, loader purple, set banks
 orange, replay queues pink, reorder lanes teal, compactor green, always-on
 cells red. Black outlines are the switched region `PD_TABLE`; since
 `6fd59e5` the switched cells are placed inside it by the placer itself
-(`runs/r18_region_placement.rst`). r19's record is
-`runs/r19_signoff_fixes.rst`.
+(`runs/r18_region_placement.rst`). r20's record is
+`runs/r20_slew_ir.rst`, r19's `runs/r19_signoff_fixes.rst`.
 
 ## Status
 
@@ -43,57 +43,68 @@ r10's routed areas to 53.3% (`flow/scripts/floorplan.tcl`).
 
 Closed: the RTL, its specification, the protocol models, the reference
 model and the testbench pass; scan is inserted (24 chains). The whole
-sign-off on r19's final database (`signoff run`, every check, configuration
-pointed at that build; flow at `6bf619e` to the detailed route, ECO and
-finish at `471bd7a`, RTL and constraints unchanged since `ee1e9ae`; run
-`r19_whole`, 67 min at `-j 12`, console lines in
-`runs/r19_whole_signoff.txt`) passes 26 checks: lock, design, bench,
+sign-off on r20's final database (`signoff run`, every check, configuration
+pointed at that build; flow at `410ab6e` to the detailed route, ECO and
+finish at `5b1813a`, RTL and constraints unchanged since `ee1e9ae`; run
+`r20_whole`, 82 min at `-j 12`, console lines in
+`runs/r20_whole_signoff.txt`) passes 25 checks: design, bench,
 coverage, mutants, size, structure, equivalence, RTL comparison, gate-level
 simulation, crossings, placement, macros, grid, power, parasitics, corners,
-slack, clocks, routing, DRC, LVS, constraints, exceptions, SDC and goals
-(frozen, antenna, rebuilt, levels and faults do not apply). Slack passes in
-all four modes at SS, TT and FF: setup +21.3 ps at SS, +141.7 ps at TT,
-+197.4 ps at FF; hold +13.5 ps at SS, +12.5 ps at TT, +3.0 ps at FF; port
-skew 43.6 ps at SS against 50; clock-pin slew 34.4 ps at TT against 60. The
-router left no marker, and DRC and LVS are clean.
+slack, clocks, routing, constraints, exceptions, SDC and goals, DRC and LVS (frozen, antenna, rebuilt, levels and faults
+do not apply; lock reads "no ../shared/lock" when run from the run's
+snapshot folder, and passes when run with the same configuration from the
+checkout: `signoff run --only lock`, 1 of 1). Slack passes in all four
+modes at SS, TT and FF: setup +11.8 ps at SS, +154.1 ps at TT, +199.4 ps at
+FF; hold +2.7 ps at SS, +6.4 ps at TT, +4.3 ps at FF (the flow's own
+figures after the ECO, +11.8 and +2.7 ps at SS, agree). The router left no
+marker, and DRC and LVS are clean.
 
-Open (`r19_whole`, SIGNOFF FAIL):
+Open (`r20_whole`, SIGNOFF FAIL):
 
-* electrical: 10 slew misses at SS (150 in r18), 7 at TT, 18 at FF. The
-  worst, 396 ps against 320 at SS, are the clamp gates `_11_` and `_18_`
-  on `scan_mode`, and `scan_mode_table_buffer`: since r19 `scan_mode` has
-  a port buffer and a switched branch, but the functional constraints hold
-  it by case analysis, and repair leaves a constant net alone. The others
-  are an egress output buffer and two egress gates, three data-pin
-  inverters of reorder RAM 2 and, at FF, scan enables in two replay queues.
-* ir, at the workload's power: VDD 4.26% (the top of the notch's left
-  strip), VDD_SW 5.90% and VSS 4.24% (at reorder RAM 2), against 2.4%. The
-  locked `[power] macro_mw` adds the requirements' 3.0 and 1.5 mW to each
-  macro's own Liberty power, so sign-off counts 5.9 and 7.1 mW per macro;
-  that limit misstates the requirements and stays a pending item.
+* electrical: 7 slew misses at SS (r19: 10), 6 at TT, 22 at FF. None of
+  r19's misses is left: freeing `scan_mode` and the global route stage's
+  second slew repair took them. What remains are six loads of one net in
+  the bypass path's compactor (`u_bypass_path/u_compactor/_579_/A1` and
+  five others, 332 ps at SS and 343 ps at FF against 320) and set bank 7's
+  `_353_/A` (324.5 ps), all over only on the detailed route's extraction.
+  At FF 15 scan enables (SE) of flops in set banks 0 to 2 and a replay
+  queue (up to 328 ps) and a slew buffer's input are over too, as r19's
+  replay queues' scan enables were. The ECO's cell path buffered the two
+  nets of the SS misses but stalled in its second legalization (below) and
+  was left out of this run.
+* ir, at the workload's power: VDD 3.48% (r19: 4.26%; now at the bottom
+  strip, `clkbuf_4_5__f_core_clk_regs` at (108.4, 7.3) um, between the
+  left pocket and the new M9 pair at x = 175 um), VDD_SW 5.93% and VSS 4.24% (at
+  reorder RAM 2), against 2.4%. The locked `[power] macro_mw` adds the
+  requirements' 3.0 and 1.5 mW to each macro's own Liberty power, so
+  sign-off counts 5.9 and 7.1 mW per macro; that limit misstates the
+  requirements and stays a pending item. The own estimate at 1.25 times
+  power (macros at the requirements' figures) reads VDD 3.53% (fails 3%),
+  VDD_SW 1.83%, VSS 1.97% on r20's final database.
 * record: no `runs/signoff.csv` row, since electrical and IR fail.
 
-**Run r20 (under way when this landed).** r20 takes r19's slew and VDD
-misses to their causes (`runs/r20_slew_ir.rst`): `scan_mode` is left free
-in the implementation constraints, as `scan_en` is, so that repair sees its
-tree; the global route stage repairs slew again after its second route; the
-strip along the notch's left edge gets a VDD and VSS pair of M9 straps
-(its VDD ran up one 0.544 um M7 strap); each stage's timing line counts slew
-misses. Flow at `410ab6e` to the detailed route, ECO and finish at
-`5b1813a`, 8 threads. Measured so far: global route setup +19.4 ps, hold
--13.8 ps at FF with the guard band, 0 slew misses, no overflow; detailed
-route 0 markers after six rounds (2 h 35 min), setup -0.2 ps, 7 slew
-misses on its extraction; the ECO's threshold swaps (90 for setup, 80 for
-hold) reached setup +11.8 ps and hold +3.1 ps at FF, +2.7 ps at SS. The IR
-estimate on its detailed placement reads VDD 2.68%, VDD_SW 1.69%, VSS
-1.20% at 1.25 times power (within 3%; r19's final database: VDD 4.40%).
-The ECO's cell path (`ECO_CELLS=1`) buffered the 2 nets of the 7 slew
-misses, but its second legalization stalled in OpenDP's annealing of the
-region's group and was stopped after 20 minutes; the ECO ran again with
-swaps only, so those 2 nets stand as routed. `eco.tcl` now legalizes a
-second time only after a hold repair (untried). r20's whole sign-off was
-running when this landed; until it ends, `r19_whole` is the latest whole
-sign-off and the pending rows give its figures.
+**Run r20.** r20 takes r19's slew and VDD misses to their causes
+(`runs/r20_slew_ir.rst`): `scan_mode` is left free in the implementation
+constraints, as `scan_en` is, so that repair sees its tree; the global
+route stage repairs slew again after its second route; the strip along the
+notch's left edge gets a VDD and VSS pair of M9 straps (its VDD ran up one
+0.544 um M7 strap); each stage's timing line counts slew misses. Global
+route: setup +19.4 ps, hold -13.8 ps at FF with the guard band (hold repair
+again at its 2% bound), 0 slew misses, no overflow; detailed route: 0
+markers after six rounds (2 h 35 min at 8 threads, 36.9 GB), setup
+-0.2 ps, 7 slew misses on its extraction; the ECO's threshold swaps (90 for
+setup, 80 for hold) reached setup +11.8 ps and hold +3.1 ps at FF, +2.7 ps
+at SS. The ECO's cell path (`ECO_CELLS=1`) buffered the 2 nets of the 7
+slew misses, but its second legalization stalled in OpenDP's annealing of
+the region's group and was stopped after 20 minutes; the ECO ran again
+with swaps only, so those 2 nets stand as routed. `eco.tcl` now legalizes
+a second time only after a hold repair (not run yet). Own checks on r20's
+final database: chain check and flush pass (24 chains), SLVT 1.0% of
+93,206 standard cells, utilization 53.1% of the L (cells and taps
+13,862 um2), exit criterion passes on the final and (with `NETLIST` set)
+the synthesized netlists, four-state reset passes, the floorplan check
+passes all items but `keepouts` (as on r19), the IR estimate fails VDD
+(3.53% at 1.25 times power).
 
 Each miss stands in `signoff/pending` with its figure. How r19 took r18's
 misses (`r18_whole`: setup -23.0 ps, hold -8.5 ps, port skew 64.1 ps, 150
@@ -143,30 +154,31 @@ power grid 79 s, global placement 396 s, then `signoff --early` about
 190 s. The previous landing's CI run took 2,034 s where the clean clone
 here took 1,687 s, so CI may take about a fifth longer than these figures.
 
-The earlier whole sign-offs are summarized in `runs/r18_whole_signoff.txt`
-and `runs/r13_whole_signoff.txt`, with their records in `runs/`.
+The earlier whole sign-offs are summarized in `runs/r19_whole_signoff.txt`,
+`runs/r18_whole_signoff.txt` and `runs/r13_whole_signoff.txt`, with their
+records in `runs/`.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | sustained throughput, uniform keys | at least 2.5 values/cycle | 2.891 at `REPLAY_ENTRIES` = 4, 3.144 at 8 | bench `test=workload`, `7039352` and `119e02a` |
 | bypass rate | 1 beat/cycle | 1.0 beats/cycle | bench `test=bypass`, `7039352` |
-| testbench | all runs pass | 11 of 11 | whole sign-off `r19_whole` (bench 15 of 15 items), RTL of `7039352`, constraints of `ee1e9ae` |
+| testbench | all runs pass | 11 of 11 | whole sign-off `r20_whole` (bench 15 of 15 items), RTL of `7039352`, constraints of `ee1e9ae` |
 | coverage | 90% lines and branches | 99.2% lines, 98.4% branches (passes again in `r13_whole`) | `signoff --only coverage`, RTL of `7039352` |
 | mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 (survivors 6, 12, 16, 92, 99; the same in `r13_whole`) | `signoff --only mutants`, RTL of `7039352`, run at `b257ccb` |
 | protocol model | no error or deadlock | pass: 5.8, 2.5, 2.2 and 0.08 million states | `make model`, `f9fd76f` |
-| cells | about 50,000 placed | 84,839 at synthesis (70,807 switched); 83,808 standard cells after detailed placement with scan and repair, taps left out; 92,583 standard cells in r19's final database | r05 `7039352`, r07 `5bc1fa9`, r19 |
-| SLVT share | at most 32% of cells | 0.8% of 92,583 standard cells, routed (LVT 51.1%, RVT 48.1%) | `scripts/slvt_share`, r19 final database |
-| utilization of the L | 54% routed | frozen outline: 52.9% routed (r19 and r18, cells and taps 13,813 um2 in r19, macros 6,554 um2, over 38,477 um2); r13: 52.4%; 50.7% after global placement (`make test`) | r19 `6bf619e`, r18 `6fd59e5`, r13 `e907bb8` |
+| cells | about 50,000 placed | 84,839 at synthesis (70,807 switched); 83,808 standard cells after detailed placement with scan and repair, taps left out; 93,206 standard cells in r20's final database (r19: 92,583) | r05 `7039352`, r07 `5bc1fa9`, r20 |
+| SLVT share | at most 32% of cells | 1.0% of 93,206 standard cells, routed (LVT 50.6%, RVT 48.4%; r19: 0.8%) | `scripts/slvt_share`, r20 final database |
+| utilization of the L | 54% routed | frozen outline: 53.1% routed (r20, cells and taps 13,862 um2, macros 6,554 um2, over 38,477 um2; r19 and r18: 52.9%, r13: 52.4%); 50.7% after global placement (`make test`) | r20 `410ab6e`, r19 `6bf619e`, r13 `e907bb8` |
 | placed timing, every mode | WNS no worse than -50 ps at SS | `func`, `bypass`, `mbist` -7.0 ps (TNS -13.4 ps, hold -0.3 ps); `shift` +693 ps | r07, `5bc1fa9` |
 | congestion | routable | global-route overflow 0 in the first and second route (r11 on the same outline with the RAM row below the notch: 2,386) | r12 `a5a4d7e`, r13 `6bf68ae` |
-| static IR drop, each rail | at most 3% at 1.25 times power (2.4% at the workload's) | open: sign-off at the workload's power VDD 4.26% (the top of the notch's left strip), VDD_SW 5.90%, VSS 4.24% (reorder RAM 2, with the locked `macro_mw` added to each macro's Liberty power); own estimate on r19's final database at 1.25 times VDD 4.40%, VDD_SW 1.70%, VSS 1.59% (the macros at the requirements' 3.0 and 1.5 mW) | `r19_whole`; `scripts/ir_estimate`, r19 |
-| scan | chains of at most 600 flops, one clock and domain each | 24 chains, 18 to 592 flops (13,380 flops); chain check passes and all 24 chains flush clean on r19's final database and netlist (flush with the 10 ps flop delay, 89 s) | `scripts/check_chains.tcl`, `scripts/chain_flush`, r19 |
-| exit criterion | always-on outputs known with the table unknown | pass on r19's final netlist (10,654 flop and 12 memory outputs under `u_table` forced to X, 322 clamps isolating) and on its synthesized netlist, bypass 1.0 beat/cycle; earlier after the clock tree (r08) and on r10's routed netlist; `scan_out[23:18]` left out (data registers without reset end the always-on chains) | `scripts/exit_criterion`, r19 |
-| timing after the clock tree | closed at SS and FF | r19: setup -0.2 ps, hold +3.4 ps at FF, +12.3 ps at SS (r18: +0.3, -48.6, +10.0) | r19 `6bf619e` |
-| timing after global route | nearly met before detailed routing | r19: setup +16.3 ps, hold -11.4 ps at FF with the 15 ps input guard band (hold repair at its 2% bound), +9.3 ps at SS; r18: -6.0 ps, +2.9 ps | r19 `6bf619e`, r18 `6fd59e5` |
-| global-route overflow | none before detailed routing | r19: 0 after both routes, 944,733 um of wire, M2 to M7 at 24.8% (r18: 0, 952,533 um) | r19 `6bf619e`, r18 `6fd59e5` |
-| routing, DRC, LVS | clean | closed: no router marker after the detailed route; sign-off routing, DRC and LVS pass (r18: 11 markers at four ingress pins beside a VDD strap; r13: 2,606) | `r19_whole`, r19 `6bf619e` |
-| timing on extracted parasitics | closed in every mode at SS and FF | closed: sign-off slack passes in `func`, `bypass`, `mbist` and `shift` at SS, TT and FF: setup +21.3 ps at SS, hold +3.0 ps at FF (+13.5 at SS), port skew 43.6 ps against 50; open in electrical: 10 slew misses at SS (r18: setup -23.0 ps, hold -8.5 ps, port skew 64.1 ps, 150 slew misses) | `r19_whole`, r19 `6bf619e` and ECO at `471bd7a` |
+| static IR drop, each rail | at most 3% at 1.25 times power (2.4% at the workload's) | open: sign-off at the workload's power VDD 3.48% (the bottom strip between the left and egress pockets; r19: 4.26% at the top of the notch's left strip), VDD_SW 5.93%, VSS 4.24% (reorder RAM 2, with the locked `macro_mw` added to each macro's Liberty power); own estimate on r20's final database at 1.25 times VDD 3.53%, VDD_SW 1.83%, VSS 1.97% (the macros at the requirements' 3.0 and 1.5 mW; r19: 4.40%, 1.70%, 1.59%) | `r20_whole`; `scripts/ir_estimate`, r20 |
+| scan | chains of at most 600 flops, one clock and domain each | 24 chains, 18 to 592 flops (13,380 flops); chain check passes and all 24 chains flush clean on r20's final database and netlist (flush with the 10 ps flop delay, 122 s) | `scripts/check_chains.tcl`, `scripts/chain_flush`, r20 |
+| exit criterion | always-on outputs known with the table unknown | pass on r20's final netlist (10,654 flop and 12 memory outputs under `u_table` forced to X, 322 clamps isolating) and on its synthesized netlist, bypass 1.0 beat/cycle; earlier after the clock tree (r08) and on r10's routed netlist; `scan_out[23:18]` left out (data registers without reset end the always-on chains) | `scripts/exit_criterion`, r20 (and r19) |
+| timing after the clock tree | closed at SS and FF | r20: setup -0.1 ps, hold -51.2 ps at FF with the 15 ps input guard band (`pwr_ack` into `ack_pin`, met in the global route stage), +10.1 ps at SS; r19: -0.2, +3.4, +12.3 | r20 `410ab6e`, r19 `6bf619e` |
+| timing after global route | nearly met before detailed routing | r20: setup +19.4 ps, hold -13.8 ps at FF with the 15 ps input guard band (one endpoint; hold repair at its 2% bound), +18.2 ps at SS, 0 slew misses; r19: +16.3 ps, -11.4 ps | r20 `410ab6e`, r19 `6bf619e` |
+| global-route overflow | none before detailed routing | r20: 0 after both routes and the incremental one, 944,674 um of wire, M2 to M7 at 24.8% (r19: 0, 944,733 um) | r20 `410ab6e`, r19 `6bf619e` |
+| routing, DRC, LVS | clean | closed: no router marker after the detailed route (six rounds); sign-off routing, DRC and LVS pass (r19 the same; r18: 11 markers) | `r20_whole`, r20 `410ab6e` |
+| timing on extracted parasitics | closed in every mode at SS and FF | closed: sign-off slack passes in `func`, `bypass`, `mbist` and `shift` at SS, TT and FF: setup +11.8 ps at SS, hold +4.3 ps at FF (+2.7 at SS), port skew 44.1 ps at FF (34.3 ps at SS, 41.6 ps at TT) against 50, clock-pin slew 39.3 ps at TT against 60; open in electrical: 7 slew misses at SS (r19: setup +21.3 ps, hold +3.0 ps at FF, 10 slew misses) | `r20_whole`, r20 `410ab6e` and ECO at `5b1813a` |
 
 The run table and a record of each run are in [runs/](runs/).
 
@@ -202,12 +214,12 @@ judges its `keepouts` item against the pending row, which is for the
 placed design (116 cells on keep-outs after global placement); on a
 detailed-placed or final database the item passes and the check then
 fails, asking for the row to go, so `make own-checks` reports that one
-item as failed on r19's final database (all other floorplan items pass
-there). In the same `make own-checks` run the exit criterion on the
+item as failed on r19's and r20's final databases (all other floorplan
+items pass there). In the same `make own-checks` run the exit criterion on the
 synthesized netlist looked under the checkout's own `build/flow`, which the
-run's build folder was not, and failed on the missing file; run with
-`NETLIST` set to r19's synthesized netlist it passes. The IR estimate fails
-on VDD (4.40% at 1.25 times power). The floorplan check's
+run's build folder was not, and failed on the missing file (r19 and r20);
+run with `NETLIST` set to the run's synthesized netlist it passes. The IR
+estimate fails on VDD (3.53% at 1.25 times power on r20, 4.40% on r19). The floorplan check's
 chain item walks from the scan_in ports through up to 64 buffers (since the
 scan ports got buffers, a walk that stopped at the first buffer found no
 chain and reported "no chains stitched yet"; it now fails when flops have
