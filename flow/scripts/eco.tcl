@@ -189,19 +189,35 @@ proc port_clock_spread {block} {
   return $spread
 }
 
+# Count the pins over the slew limit less a margin in percent. Sign-off reads the fast corner in a
+# session of its own, and there r20's slews came out up to 10% above this session's fast scene
+# (u_compactor _579_/A1 343.0 against 312.2 ps) and 3.5 to 5% above its slow scene, which equals
+# sign-off's slow corner: 15 scan enables at 320.7 to 327.9 ps at FF read 305 to 312 ps here. The
+# limit is Liberty's 320 ps, which set_max_transition on the design tightens for the count and
+# then restores.
+set slew_limit 320
+set slew_margin 10
+proc slew_misses_within {limit margin} {
+  set_max_transition [expr {$limit * (100 - $margin) / 100.0}] [current_design]
+  set count [sta::max_slew_violation_count]
+  set_max_transition $limit [current_design]
+  return $count
+}
+
 # Cells are added, and the design routed again, where the swaps leave a setup or hold miss on
-# this extraction, a pin over its slew limit at either corner, or a port register more than 45 ps
-# from the mean, and only when ECO_CELLS is 1 (flow/backend.mk): the route that follows costs
-# about as much as the detailed route stage
+# this extraction, a pin within 10% of its slew limit at either corner, or a port register more
+# than 45 ps from the mean, and only when ECO_CELLS is 1 (flow/backend.mk): the route that follows
+# costs about as much as the detailed route stage
 set spread [port_clock_spread $block]
 set slew_misses [sta::max_slew_violation_count]
-set misses [expr {[worst slow max] < 0 || [worst fast min] < 0 || [worst slow min] < 0 || $slew_misses > 0 || $spread > 45}]
+set slew_near [slew_misses_within $slew_limit $slew_margin]
+set misses [expr {[worst slow max] < 0 || [worst fast min] < 0 || [worst slow min] < 0 || $slew_near > 0 || $spread > 45}]
 set add_cells [expr {$misses && [info exists ::env(ECO_CELLS)] && $::env(ECO_CELLS) eq "1"}]
 if {$slew_misses > 0} {
   report_check_types -max_slew -violators > $build_dir/reports/eco_slew_misses.txt
 }
-puts [format "after the swaps: setup %.1f ps, hold %.1f ps at FF and %.1f ps at SS, %d slew misses, port clocks within %.1f ps of the mean: %s" \
-  [worst slow max] [worst fast min] [worst slow min] $slew_misses $spread \
+puts [format "after the swaps: setup %.1f ps, hold %.1f ps at FF and %.1f ps at SS, %d slew misses (%d within %d%%), port clocks within %.1f ps of the mean: %s" \
+  [worst slow max] [worst fast min] [worst slow min] $slew_misses $slew_near $slew_margin $spread \
   [expr {!$misses ? "no cell to add" : $add_cells ? "cells to add" : "misses left, cells not added (ECO_CELLS is not 1)"}]]
 
 # Legalize only the added and resized cells, in their domains' rows: the others stay locked
@@ -260,21 +276,32 @@ if {$add_cells} {
 
   # Each repair runs only for its own kind of miss, so that a few slew misses do not bring a hold
   # repair at its margin, whose buffers would touch hundreds of nets for the route that follows
-  repair_design
+  repair_design -slew_margin $slew_margin
+  puts "after the slew repair: [sta::max_slew_violation_count] slew misses, [slew_misses_within $slew_limit $slew_margin] within $slew_margin%"
   if {[worst slow max] < 0} {
     repair_timing -setup -verbose
   }
   # Legalize before hold repair, whose own legalization stops on cells outside their domain's rows
   # (DPL-0036 in r12's global route stage)
-  legalize_changes $block $masters
+  set changed [legalize_changes $block $masters]
   # Bound hold repair at 2% of the cells, twice the global route stage's bound; reaching the bound
   # (RSZ-0060) leaves the buffers in place
-  if {[worst fast min] < 0 || [worst slow min] < 0} {
+  set hold_repaired [expr {[worst fast min] < 0 || [worst slow min] < 0}]
+  if {$hold_repaired} {
     if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 -verbose} message]} {
       puts "hold repair stopped: $message"
     }
   }
-  set changed [legalize_changes $block $masters]
+  # Legalize again only the hold buffers, after a hold repair: on r20 a second legalization of the
+  # two slew buffers that the first had placed, with nothing new to place, ran in OpenDP's annealing
+  # of the region's group for over 20 minutes without an end (runs/r20_eco_cells_stall.txt)
+  if {$hold_repaired} {
+    set legal_masters [dict create]
+    foreach inst [$block getInsts] {
+      dict set legal_masters [$inst getName] [[$inst getMaster] getName]
+    }
+    set changed [dict merge $changed [legalize_changes $block $legal_masters]]
+  }
   check_placement -verbose
   puts "cells added or resized by the ECO: [dict size $changed]"
 
