@@ -193,15 +193,27 @@ proc port_clock_spread {block} {
 # session of its own, and there r20's slews came out up to 10% above this session's fast scene
 # (u_compactor _579_/A1 343.0 against 312.2 ps) and 3.5 to 5% above its slow scene, which equals
 # sign-off's slow corner: 15 scan enables at 320.7 to 327.9 ps at FF read 305 to 312 ps here. The
-# limit is Liberty's 320 ps, which set_max_transition on the design tightens for the count and
-# then restores.
+# limit is Liberty's 320 ps. A design limit set for the count is then raised out of reach, not set
+# back to 320 ps, since on the design it would bind the ports too, which have no limit of their own.
 set slew_limit 320
 set slew_margin 10
-proc slew_misses_within {limit margin} {
-  set_max_transition [expr {$limit * (100 - $margin) / 100.0}] [current_design]
-  set count [sta::max_slew_violation_count]
+proc slew_violators {limit} {
+  global build_dir
   set_max_transition $limit [current_design]
-  return $count
+  report_check_types -max_slew -violators > $build_dir/reports/eco_slew_scan.txt
+  set_max_transition 1e6 [current_design]
+  set pins [dict create]
+  set file [open $build_dir/reports/eco_slew_scan.txt]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^(\S+/\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> pin slew]} {
+      dict set pins $pin $slew
+    }
+  }
+  close $file
+  return $pins
+}
+proc slew_misses_within {limit margin} {
+  return [dict size [slew_violators [expr {$limit * (100 - $margin) / 100.0}]]]
 }
 
 # Cells are added, and the design routed again, where the swaps leave a setup or hold miss on
@@ -248,6 +260,106 @@ proc legalize_changes {block masters} {
   return $changed
 }
 
+# Repair slew where repair_design cannot see it. Without estimated parasitics (EST-0027) the
+# resizer takes nets as wire-free, so on r20's extraction it left 88 of 126 pins within 10% of the
+# limit, on long nets from strong drivers (the scan enable's buffers in the set banks, fanout 78 to
+# 84) and on weak drivers of long wires. Each net with a pin over the target, in ps, on this
+# session's extraction gets a stronger driver of the same kind where the driver's own slew is over
+# 70% of the target, and else, with four loads or more, a buffer at the middle of the farther half
+# of its loads, which takes them over. Three rounds, each timed again; a new net has no extraction
+# and is timed without wires, so the target keeps the margin.
+proc stronger_master {master} {
+  if {![regexp {^([A-Za-z0-9]+)x([0-9]+)(f?)_ASAP7_75t_(L|R|SL)$} [$master getName] -> base drive fast flavour]} {
+    return NULL
+  }
+  set best NULL
+  set best_drive 0
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      if {[regexp "^${base}x(\[0-9\]+)f?_ASAP7_75t_${flavour}\$" [$other getName] -> other_drive]
+          && $other_drive > $drive && ($best eq "NULL" || $other_drive < $best_drive)} {
+        set best $other
+        set best_drive $other_drive
+      }
+    }
+  }
+  return $best
+}
+
+proc repair_slew_on_extraction {block target} {
+  global dbu
+  set count 0
+  for {set round 1} {$round <= 3} {incr round} {
+    set over [slew_violators $target]
+    set nets [dict create]
+    dict for {pin slew} $over {
+      set sta_net [get_nets -of_objects [get_pins $pin]]
+      dict set nets [get_full_name $sta_net] $sta_net
+    }
+    set upsized 0
+    set split 0
+    foreach sta_net [dict values $nets] {
+      set driver NULL
+      set loads {}
+      foreach sta_pin [get_pins -of_objects $sta_net] {
+        set iterm [sta::sta_to_db_pin $sta_pin]
+        if {$iterm eq "NULL"} {
+          continue
+        }
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+          set driver_slew [get_property $sta_pin slew_max]
+        } elseif {[$iterm isInputSignal]} {
+          lappend loads [list $iterm $sta_pin]
+        }
+      }
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set driver_inst [$driver getInst]
+      set stronger [expr {[[$driver_inst getMaster] isBlock] ? "NULL" : [stronger_master [$driver_inst getMaster]]}]
+      if {$stronger ne "NULL" && ($driver_slew > 0.7 * $target || [llength $loads] < 4)} {
+        $driver_inst swapMaster $stronger
+        incr upsized
+        continue
+      }
+      if {[llength $loads] < 4} {
+        continue
+      }
+
+      # Farther half of the loads from the driver behind a new buffer at their middle
+      lassign [$driver_inst getLocation] driver_x driver_y
+      set ranked {}
+      foreach load $loads {
+        lassign $load iterm sta_pin
+        lassign [[$iterm getInst] getLocation] x y
+        lappend ranked [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $sta_pin $x $y]
+      }
+      set far [lrange [lsort -real -index 0 $ranked] [expr {[llength $ranked] / 2}] end]
+      set sum_x 0.0
+      set sum_y 0.0
+      set load_pins {}
+      foreach entry $far {
+        lassign $entry distance sta_pin x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        lappend load_pins $sta_pin
+      }
+      set buffer [expr {[llength $far] <= 8 ? "BUFx4f" : [llength $far] <= 24 ? "BUFx8" : "BUFx12f"}]_ASAP7_75t_R
+      incr count
+      insert_buffer -buffer_cell [lindex [get_lib_cells */$buffer] 0] -net $sta_net -load_pins $load_pins \
+        -location [list [expr {$sum_x / [llength $far] / $dbu}] [expr {$sum_y / [llength $far] / $dbu}]] \
+        -buffer_name eco_slew_buffer_$count -net_name eco_slew_net_$count
+      incr split
+    }
+    puts [format "slew round %d: %d pins over %.0f ps on %d nets, %d drivers made stronger, %d nets split" \
+      $round [dict size $over] $target [dict size $nets] $upsized $split]
+    if {$upsized + $split == 0} {
+      break
+    }
+  }
+}
+
 set touched [dict create]
 if {$add_cells} {
   # Repair slew, capacitance and fanout, then setup, then hold with a margin, at both corners, on
@@ -277,6 +389,8 @@ if {$add_cells} {
   # Each repair runs only for its own kind of miss, so that a few slew misses do not bring a hold
   # repair at its margin, whose buffers would touch hundreds of nets for the route that follows
   repair_design -slew_margin $slew_margin
+  puts "after repair_design: [sta::max_slew_violation_count] slew misses, [slew_misses_within $slew_limit $slew_margin] within $slew_margin%"
+  repair_slew_on_extraction $block [expr {$slew_limit * (100 - $slew_margin) / 100.0}]
   puts "after the slew repair: [sta::max_slew_violation_count] slew misses, [slew_misses_within $slew_limit $slew_margin] within $slew_margin%"
   if {[worst slow max] < 0} {
     repair_timing -setup -verbose
