@@ -246,6 +246,33 @@ bank, 1.5 mW per reorder buffer). Because the drop is linear in current, the
 limit at the workload's own power is 3% / 1.25 = 2.4%, which is the figure
 that sign-off checks.
 
+Bumps stand on a 50 um grid from the block origin, and each feeds the M9
+straps of its net under its 16 um pad. The pockets' sites feed VDD. Every
+other site feeds a supply or VSS in a checkerboard, VSS where its grid
+indices add up to an even number. The supply is VDD where most of the pad's
+area in the core lies over the always-on pockets and strips, which holds for
+the bottom strip's sites and the one on the strip along the notch's bottom
+edge, and ``VDD_SW`` elsewhere. Up to r20 the strips' sites fed ``VDD_SW``,
+so the bottom strip's VDD ran along one 1.6 um M8 strap between the left
+and egress pockets, and sign-off's worst VDD point was a clock buffer in
+that strip at (108.4, 7.3) um, 3.48% at the workload's power. With the
+strips' sites on VDD, the IR estimate on r20's final database at 1.25 times
+power reads VDD 1.92% (3.53% before), ``VDD_SW`` 2.12% (1.83%) and VSS
+1.97%.
+
+.. list-table:: Bump sites (x, y in um from the block origin)
+   :header-rows: 1
+
+   * - net
+     - sites
+   * - VDD
+     - (0, 50), (50, 0), (150, 0), (200, 100), (250, 0), (250, 100)
+   * - ``VDD_SW``
+     - (0, 150), (50, 100), (100, 50), (100, 150), (150, 100), (200, 50)
+   * - VSS
+     - (0, 0), (0, 100), (50, 50), (50, 150), (100, 0), (100, 100),
+       (150, 50), (150, 150), (200, 0), (250, 50)
+
 Floorplan
 ---------
 

@@ -39,9 +39,10 @@ workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 # Bump feed points on the M9 straps under each 16 um pad, as scripts/ir_estimate writes them
-# (reports/ir/reports/ir_sources.toml) for the grid of run r12, whose outline is frozen
-sources.VDD = [["M9", 7.390, 50.000], ["M9", 2.180, 50.000], ["M9", 207.290, 95.970], ["M9", 201.980, 95.970], ["M9", 196.580, 95.970], ["M9", 255.980, 4.540], ["M9", 250.580, 4.540], ["M9", 245.180, 4.540]]
-sources.VDD_SW = [["M9", 7.390, 150.000], ["M9", 50.780, 4.540], ["M9", 56.180, 100.000], ["M9", 50.780, 100.000], ["M9", 45.380, 100.000], ["M9", 104.780, 50.000], ["M9", 99.380, 50.000], ["M9", 93.980, 50.000], ["M9", 104.780, 150.000], ["M9", 99.380, 150.000], ["M9", 93.980, 150.000], ["M9", 157.990, 4.540], ["M9", 147.980, 4.540], ["M9", 157.990, 100.000], ["M9", 153.380, 100.000], ["M9", 147.980, 100.000], ["M9", 142.690, 100.000], ["M9", 207.290, 50.000], ["M9", 196.580, 50.000], ["M9", 255.980, 95.970], ["M9", 245.180, 95.970]]
+# (reports/ir/reports/ir_sources.toml) for the grid of run r20; the strips' sites on the bottom
+# edge feed VDD
+sources.VDD = [["M9", 7.390, 50.000], ["M9", 2.180, 50.000], ["M9", 56.180, 4.320], ["M9", 45.380, 4.320], ["M9", 153.380, 4.320], ["M9", 142.690, 4.320], ["M9", 207.290, 95.970], ["M9", 201.980, 95.970], ["M9", 196.580, 95.970], ["M9", 255.980, 4.540], ["M9", 250.580, 4.540], ["M9", 245.180, 4.540], ["M9", 250.580, 95.970]]
+sources.VDD_SW = [["M9", 7.390, 150.000], ["M9", 56.180, 100.000], ["M9", 50.780, 100.000], ["M9", 45.380, 100.000], ["M9", 104.780, 50.000], ["M9", 99.380, 50.000], ["M9", 93.980, 50.000], ["M9", 104.780, 150.000], ["M9", 99.380, 150.000], ["M9", 93.980, 150.000], ["M9", 157.990, 100.000], ["M9", 153.380, 100.000], ["M9", 147.980, 100.000], ["M9", 142.690, 100.000], ["M9", 207.290, 50.000], ["M9", 196.580, 50.000]]
 sources.VSS = [["M9", 4.880, 4.540], ["M9", 4.880, 100.000], ["M9", 53.480, 50.000], ["M9", 48.080, 50.000], ["M9", 42.740, 50.000], ["M9", 53.480, 150.000], ["M9", 48.080, 150.000], ["M9", 42.740, 150.000], ["M9", 107.340, 4.540], ["M9", 102.080, 4.540], ["M9", 96.680, 4.540], ["M9", 92.040, 4.540], ["M9", 107.340, 100.000], ["M9", 102.080, 100.000], ["M9", 96.680, 100.000], ["M9", 92.040, 100.000], ["M9", 156.080, 50.000], ["M9", 150.680, 50.000], ["M9", 145.280, 50.000], ["M9", 156.080, 150.000], ["M9", 150.680, 150.000], ["M9", 145.280, 150.000], ["M9", 204.680, 4.540], ["M9", 199.280, 4.540], ["M9", 193.880, 4.540], ["M9", 257.940, 50.000], ["M9", 253.280, 50.000], ["M9", 247.880, 50.000], ["M9", 242.640, 50.000]]
 
 # Scan chains are stitched in layout; functional comparison holds them off

@@ -148,13 +148,20 @@ proc pad_overlap {x y boxes} {
 }
 
 # Bumps
-# VDD takes the sites that the floorplan recorded. Every other site on the 50 um grid takes
-# VDD_SW or VSS in a checkerboard, or the one of them whose straps lie under its pad when only
-# one does; a site over neither is left out. VSS takes the sites whose grid indices add up to an
-# even number, which gives it the site at (250, 50) between the reorder buffers and the egress
-# pocket, where the return current of both supplies gathers: the other phase left VSS at 3.3%
-# at 1.25 times power there (r07).
+# VDD takes the sites that the floorplan recorded. Every other site on the 50 um grid takes a
+# supply and VSS in a checkerboard, or the one of them whose straps lie under its pad when only
+# one does; a site over neither is left out. The supply is VDD where most of the pad's area in the
+# core lies over always-on boxes (the strips' sites on the core's edges), else VDD_SW. VSS takes
+# the sites whose grid indices add up to an even number, which gives it the site at (250, 50)
+# between the reorder buffers and the egress pocket, where the return current of both supplies
+# gathers: the other phase left VSS at 3.3% at 1.25 times power there (r07).
+#
+# Up to r20 the bottom strip's sites at (50, 0) and (150, 0) took VDD_SW, so the strip's VDD ran
+# along one 1.6 um M8 strap between the left and the egress pockets: sign-off's worst VDD point
+# (3.48% at the workload's power, r20) was a clock buffer in the strip at (108.4, 7.3) um.
 set vdd_sites [[odb::dbStringProperty_find $block vdd_bump_sites] getValue]
+set always_on_boxes [[odb::dbStringProperty_find $block always_on_boxes] getValue]
+set table_boxes [region_boxes $block]
 set die [$block getDieArea]
 set bumps [dict create VDD {} VDD_SW {} VSS {}]
 for {set i 0} {$i * $pitch * $dbu <= [$die xMax]} {incr i} {
@@ -168,12 +175,13 @@ for {set i 0} {$i * $pitch * $dbu <= [$die xMax]} {incr i} {
       }
     }
     if {$rail eq ""} {
-      set switched [expr {[pad_overlap $x $y $straps(VDD_SW)] > 0}]
+      set site_supply [expr {[pad_overlap $x $y $always_on_boxes] > [pad_overlap $x $y $table_boxes] ? "VDD" : "VDD_SW"}]
+      set powered [expr {[pad_overlap $x $y $straps($site_supply)] > 0}]
       set ground [expr {[pad_overlap $x $y $straps(VSS)] > 0}]
-      if {$switched && $ground} {
-        set rail [expr {($i + $j) % 2 ? "VDD_SW" : "VSS"}]
-      } elseif {$switched} {
-        set rail VDD_SW
+      if {$powered && $ground} {
+        set rail [expr {($i + $j) % 2 ? $site_supply : "VSS"}]
+      } elseif {$powered} {
+        set rail $site_supply
       } elseif {$ground} {
         set rail VSS
       } else {
