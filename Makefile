@@ -65,7 +65,7 @@ own-checks: $(FINAL_DB)
 	echo "== IR estimate of the final database"
 	IR_DB=$(abspath $(FINAL_DB)) IR_OUT=$(abspath $(FLOW_BUILD)/reports/ir_final) FLOW_THREADS=4 scripts/ir_estimate || status=1
 	echo "== exit criterion on the synthesized netlist"
-	scripts/exit_criterion || status=1
+	NETLIST=$(abspath $(SYNTH_NETLIST)) scripts/exit_criterion || status=1
 	echo "== exit criterion on the final netlist"
 	NETLIST=$(abspath $(FLOW_BUILD)/6_final.v) scripts/exit_criterion || status=1
 	echo "== four-state reset run"
