@@ -85,7 +85,8 @@ $(ECO_DB): $(FLOW_BUILD)/hash/eco_route | $(ECO_REPAIR_DB)
 	  echo "== 5_4_2_eco_route ($(BACKEND_THREADS) threads), attempt $$attempt"
 	  status=0
 	  $(call BACKEND_RUN,5_4_2_eco_route,flow/scripts/eco_route.tcl) 2>&1 | tee $(FLOW_BUILD)/logs/5_4_2_eco_route.log || status=$$?
-	  read seconds kilobytes < $(FLOW_BUILD)/logs/5_4_2_eco_route.time
+	  # GNU time puts "Command exited with non-zero status" ahead of its figures after a failure
+	  read seconds kilobytes < <(tail -n 1 $(FLOW_BUILD)/logs/5_4_2_eco_route.time)
 	  echo "5_4_2_eco_route $${seconds%.*} s at $(BACKEND_THREADS) threads, peak $$(( kilobytes / 1024 )) MB, attempt $$attempt" | tee -a $(FLOW_BUILD)/reports/runtimes.txt
 	  if [ $$status -eq 0 ]; then
 	    exit 0
