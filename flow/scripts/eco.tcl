@@ -388,10 +388,14 @@ if {$add_cells} {
 
   # Each repair runs only for its own kind of miss, so that a few slew misses do not bring a hold
   # repair at its margin, whose buffers would touch hundreds of nets for the route that follows
-  repair_design -slew_margin $slew_margin
-  puts "after repair_design: [sta::max_slew_violation_count] slew misses, [slew_misses_within $slew_limit $slew_margin] within $slew_margin%"
+  # Repair slew on the extraction first, and only then by repair_design for capacitance and fanout:
+  # in r22 repair_design went first and rebuffered the bypass compactor's net of 69 loads, whose
+  # new nets it then timed without wires, so the repair on the extraction saw them as met and the
+  # detailed route left five of its loads at 324 to 326 ps
   repair_slew_on_extraction $block [expr {$slew_limit * (100 - $slew_margin) / 100.0}]
   puts "after the slew repair: [sta::max_slew_violation_count] slew misses, [slew_misses_within $slew_limit $slew_margin] within $slew_margin%"
+  repair_design -slew_margin $slew_margin
+  puts "after repair_design: [sta::max_slew_violation_count] slew misses, [slew_misses_within $slew_limit $slew_margin] within $slew_margin%"
   if {[worst slow max] < 0} {
     repair_timing -setup -verbose
   }
