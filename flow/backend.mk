@@ -42,10 +42,10 @@ $(FLOW_BUILD)/hash/detail_route: $(FLOW_BUILD)/hash/global_route FORCE
 	$(call update_hash,$< flow/scripts/detail_route.tcl flow/scripts/routed_end.tcl flow/scripts/backend.tcl flow/scripts/constraints.tcl,$(BACKEND_THREADS))
 
 $(FLOW_BUILD)/hash/eco: $(FLOW_BUILD)/hash/detail_route FORCE
-	$(call update_hash,$< flow/scripts/eco.tcl flow/scripts/routed_end.tcl flow/scripts/backend.tcl flow/scripts/domains.tcl flow/scripts/constraints.tcl,$(ECO_CELLS))
+	$(call update_hash,$< flow/scripts/eco.tcl flow/scripts/swaps.tcl flow/scripts/routed_end.tcl flow/scripts/backend.tcl flow/scripts/domains.tcl flow/scripts/constraints.tcl,$(ECO_CELLS))
 
 $(FLOW_BUILD)/hash/eco_route: $(FLOW_BUILD)/hash/eco FORCE
-	$(call update_hash,$< flow/scripts/eco_route.tcl,$(BACKEND_THREADS))
+	$(call update_hash,$< flow/scripts/eco_route.tcl flow/scripts/swaps.tcl,$(BACKEND_THREADS))
 
 $(FLOW_BUILD)/hash/finish: $(FLOW_BUILD)/hash/eco_route FORCE
 	$(call update_hash,$< flow/scripts/finish.tcl,)

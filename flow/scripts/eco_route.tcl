@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] constraints.tcl]
 source [file join [file dirname [info script]] backend.tcl]
 source [file join [file dirname [info script]] routed_end.tcl]
+source [file join [file dirname [info script]] swaps.tcl]
 
 read_db $build_dir/5_4_1_eco_repair.odb
 set ::clock_tree_built 1
@@ -60,6 +61,19 @@ if {$rerouted > 0} {
 close $file
 
 finish_routed_stage $block 5_4_eco
+
+# Swap flavours for hold on the route's own extraction, with the ECO's margins and guard band. The
+# route also moves wires beside the nets that it routes again: r22's sign-off missed hold at FF by
+# 2.8 ps on a shift path (u_loader read_valid[1] to c0[26]/SI) that met before its route. The
+# flavours share their layout, so the wires and the extraction stand.
+guard_input_hold $block 15
+if {[worst fast min] < 0 || [worst slow min] < 0} {
+  set hold_swaps [swap_rounds $block hold 5 10 4]
+  puts "threshold swaps after the route: $hold_swaps for hold"
+  report_stage eco_route_swaps
+  write_db $build_dir/5_4_eco.odb.new
+  file rename -force $build_dir/5_4_eco.odb.new $build_dir/5_4_eco.odb
+}
 set original_cells [dict create]
 set file [open $build_dir/reports/eco_original_cells.txt]
 foreach name [split [string trim [read $file]] "\n"] {
