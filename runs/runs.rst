@@ -251,6 +251,19 @@ ones with the scan enable free for hold).
        pass; 25 checks pass, electrical (7 slew misses) and IR (VDD
        3.48%) fail
      -
+   * - r22
+     - ``410ab6e``, ECO ``e820045`` (cells)
+     - slew repair on the detailed route's extraction at a 10% margin,
+       the strips' bump sites on VDD; whole sign-off ``r22_whole``
+     - +11.8 after the swaps and the ECO's route; sign-off +11.8 at SS
+     - 0
+     - +3.1 after the swaps, -3.0 at FF after the ECO's route; sign-off
+       -2.8 at FF (one shift path), +2.7 at SS
+     - ECO route of 57 nets, 4 rounds, wire 775,394 um
+     - no router marker; sign-off routing, DRC, LVS pass; 25 checks pass,
+       electrical (5 slew misses), slack (hold -2.8 ps) and IR (``VDD_SW``,
+       VSS with the locked macro power) fail; VDD 1.88% passes
+     -
 
 Records: :doc:`r01_first_synthesis`, :doc:`r02_first_global_placement`,
 :doc:`r03_placed_timing`, :doc:`r04_fanout_fixes`, :doc:`r05_placement_repair`,
@@ -259,4 +272,4 @@ Records: :doc:`r01_first_synthesis`, :doc:`r02_first_global_placement`,
 :doc:`r13e_eco`, :doc:`r14_spread_placement` (with r15 and r16),
 :doc:`r17_spread_fill` (with the trials t17 to t21), :doc:`r18_region_placement`
 (with the trial t22 and r18_whole), :doc:`r19_signoff_fixes` (with the trial t23 and
-r19_whole), :doc:`r20_slew_ir`.
+r19_whole), :doc:`r20_slew_ir`, :doc:`r22_eco_slew_bumps` (with r21 and the trial t24).

@@ -20,8 +20,9 @@ corner, and the cells coloured by unit: lanes blue, loader purple, set banks
 orange, replay queues pink, reorder lanes teal, compactor green, always-on
 cells red. Black outlines are the switched region `PD_TABLE`; since
 `6fd59e5` the switched cells are placed inside it by the placer itself
-(`runs/r18_region_placement.rst`). r20's record is
-`runs/r20_slew_ir.rst`, r19's `runs/r19_signoff_fixes.rst`.
+(`runs/r18_region_placement.rst`). r22 shares this placement; its
+final layout is `runs/layout_r22_final.png`, its record
+`runs/r22_eco_slew_bumps.rst`.
 
 ## Status
 
@@ -43,68 +44,69 @@ r10's routed areas to 53.3% (`flow/scripts/floorplan.tcl`).
 
 Closed: the RTL, its specification, the protocol models, the reference
 model and the testbench pass; scan is inserted (24 chains). The whole
-sign-off on r20's final database (`signoff run`, every check, configuration
-pointed at that build; flow at `410ab6e` to the detailed route, ECO and
-finish at `5b1813a`, RTL and constraints unchanged since `ee1e9ae`; run
-`r20_whole`, 82 min at `-j 12`, console lines in
-`runs/r20_whole_signoff.txt`) passes 25 checks: design, bench,
-coverage, mutants, size, structure, equivalence, RTL comparison, gate-level
-simulation, crossings, placement, macros, grid, power, parasitics, corners,
-slack, clocks, routing, constraints, exceptions, SDC and goals, DRC and LVS (frozen, antenna, rebuilt, levels and faults
-do not apply; lock reads "no ../shared/lock" when run from the run's
-snapshot folder, and passes when run with the same configuration from the
-checkout: `signoff run --only lock`, 1 of 1). Slack passes in all four
-modes at SS, TT and FF: setup +11.8 ps at SS, +154.1 ps at TT, +199.4 ps at
-FF; hold +2.7 ps at SS, +6.4 ps at TT, +4.3 ps at FF (the flow's own
-figures after the ECO, +11.8 and +2.7 ps at SS, agree). The router left no
-marker, and DRC and LVS are clean.
+sign-off on r22's final database (`signoff run`, every check, from the
+checkout with the configuration pointed at that build; flow at `410ab6e` to
+the detailed route, ECO and finish at `e820045`, RTL and constraints
+unchanged since `ee1e9ae`; run `r22_whole`, 60 min at `-j 10`, console
+lines in `runs/r22_whole_signoff.txt`) passes 25 checks: lock, design,
+bench, coverage, mutants, size, structure, equivalence, RTL comparison,
+gate-level simulation, crossings, placement, macros, grid, power,
+parasitics, corners, clocks, routing, constraints, exceptions, SDC, goals,
+DRC and LVS (frozen, antenna, rebuilt, levels and faults do not apply).
+Setup passes in all four modes: +11.8 ps at SS, +154.4 ps at TT, +198.8 ps
+at FF; port skew 44.1 ps against 50; clock-pin slew 39.3 ps at TT against
+60. The router left no marker, and DRC and LVS are clean. VDD's static drop
+passes at 1.88% (r20: 3.48%).
 
-Open (`r20_whole`, SIGNOFF FAIL):
+Open (`r22_whole`, SIGNOFF FAIL):
 
-* electrical: 7 slew misses at SS (r19: 10), 6 at TT, 22 at FF. None of
-  r19's misses is left: freeing `scan_mode` and the global route stage's
-  second slew repair took them. What remains are six loads of one net in
-  the bypass path's compactor (`u_bypass_path/u_compactor/_579_/A1` and
-  five others, 332 ps at SS and 343 ps at FF against 320) and set bank 7's
-  `_353_/A` (324.5 ps), all over only on the detailed route's extraction.
-  At FF 15 scan enables (SE) of flops in set banks 0 to 2 and a replay
-  queue (up to 328 ps) and a slew buffer's input are over too, as r19's
-  replay queues' scan enables were. The ECO's cell path buffered the two
-  nets of the SS misses but stalled in its second legalization (below) and
-  was left out of this run.
-* ir, at the workload's power: VDD 3.48% (r19: 4.26%; now at the bottom
-  strip, `clkbuf_4_5__f_core_clk_regs` at (108.4, 7.3) um, between the
-  left pocket and the new M9 pair at x = 175 um), VDD_SW 5.93% and VSS 4.24% (at
-  reorder RAM 2), against 2.4%. The locked `[power] macro_mw` adds the
-  requirements' 3.0 and 1.5 mW to each macro's own Liberty power, so
-  sign-off counts 5.9 and 7.1 mW per macro; that limit misstates the
-  requirements and stays a pending item. The own estimate at 1.25 times
-  power (macros at the requirements' figures) reads VDD 3.53% (fails 3%),
-  VDD_SW 1.83%, VSS 1.97% on r20's final database.
-* record: no `runs/signoff.csv` row, since electrical and IR fail.
+* slack: hold at FF misses by 2.8 ps at one endpoint in every mode, the
+  shift path from `u_table/u_loader/read_valid[1]` to `c0[26]/SI`, which met
+  before the ECO's route (hold +2.7 ps at SS, +2.8 ps at TT; r20: +4.3 ps
+  at FF). `c609d66` swaps flavours for hold again on the ECO route's
+  extraction; that ECO has not yet been run through sign-off.
+* electrical: 5 slew misses at SS and TT, 6 at FF (r20: 7, 6, 22), all
+  loads of one net in the bypass path's compactor, 60 loads behind a
+  repeater, 325.9 ps at SS and 338.9 ps at FF against 320. `repair_design`
+  had rebuffered that net ahead of the ECO's repair on the extraction;
+  `1d0280c` runs the latter first. r20's 15 scan enables over at FF and set
+  bank 7's `_353_` pass.
+* ir, at the workload's power: VDD_SW 7.48% and VSS 4.24% (at reorder RAM
+  2) against 2.4%. The locked `[power] macro_mw` adds the requirements' 3.0
+  and 1.5 mW to each macro's own Liberty power, so sign-off counts 5.9 and
+  7.1 mW per macro; that limit misstates the requirements and stays a
+  pending item. The own estimate at 1.25 times power, with the
+  requirements' figures, passes every rail on r22's final database: VDD
+  1.92%, VDD_SW 2.12%, VSS 1.97%.
+* record: no committed `runs/signoff.csv`, since the run's configuration
+  was a copy named after the run.
 
-**Run r20.** r20 takes r19's slew and VDD misses to their causes
-(`runs/r20_slew_ir.rst`): `scan_mode` is left free in the implementation
-constraints, as `scan_en` is, so that repair sees its tree; the global
-route stage repairs slew again after its second route; the strip along the
-notch's left edge gets a VDD and VSS pair of M9 straps (its VDD ran up one
-0.544 um M7 strap); each stage's timing line counts slew misses. Global
-route: setup +19.4 ps, hold -13.8 ps at FF with the guard band (hold repair
-again at its 2% bound), 0 slew misses, no overflow; detailed route: 0
-markers after six rounds (2 h 35 min at 8 threads, 36.9 GB), setup
--0.2 ps, 7 slew misses on its extraction; the ECO's threshold swaps (90 for
-setup, 80 for hold) reached setup +11.8 ps and hold +3.1 ps at FF, +2.7 ps
-at SS. The ECO's cell path (`ECO_CELLS=1`) buffered the 2 nets of the 7
-slew misses, but its second legalization stalled in OpenDP's annealing of
-the region's group and was stopped after 20 minutes; the ECO ran again
-with swaps only, so those 2 nets stand as routed. `eco.tcl` now legalizes
-a second time only after a hold repair (not run yet). Own checks on r20's
-final database: chain check and flush pass (24 chains), SLVT 1.0% of
-93,206 standard cells, utilization 53.1% of the L (cells and taps
-13,862 um2), exit criterion passes on the final and (with `NETLIST` set)
-the synthesized netlists, four-state reset passes, the floorplan check
-passes all items but `keepouts` (as on r19), the IR estimate fails VDD
-(3.53% at 1.25 times power).
+**Run r22.** r22 takes r20's last slew and VDD misses
+(`runs/r22_eco_slew_bumps.rst`). Sign-off reads the fast corner in a
+session of its own, and its slews there came out up to 10% above the flow's
+two-corner session (OpenSTA warns that the FF and SS Liberty differ in
+their timing groups), so the ECO now counts pins within 10% of the slew
+limit and repairs them. `repair_design` times the nets it builds without
+wires and on r20's routed database left 85 of 123 such pins, so the ECO
+repairs on the extraction itself: a stronger driver of the same kind where
+the driver's slew is high, else a buffer for the farther half of a long
+net's loads. The bump sites over the always-on strips (bottom edge and the
+notch's bottom edge) now feed VDD, as the plan's rule for sites over the
+always-on area says; the strips already carried VDD pieces of M9 under
+those pads, so only sign-off's feed points changed. r22's ECO added or
+resized 28 cells, legalized them at once with every other cell locked,
+and routed 57 nets again in four rounds (58 min at 8 threads, 35 GB).
+Own checks on r22's final database: chain check and flush pass (24
+chains), SLVT 1.0% of 93,228 standard cells, utilization 53.1% of the L
+(cells and taps 13,865 um2), the IR estimate passes, the exit criterion
+passes on the synthesized and final netlists, four-state reset passes, and
+the floorplan check passes all items but `keepouts` (as on r20).
+
+r20's record is `runs/r20_slew_ir.rst`: `scan_mode` free in the
+implementation constraints, a second slew repair after the global route's
+second route, a VDD and VSS pair of M9 straps on the notch's left strip, 0
+markers after six rounds of detailed routing (2 h 35 min at 8 threads,
+36.9 GB).
 
 Each miss stands in `signoff/pending` with its figure. How r19 took r18's
 misses (`r18_whole`: setup -23.0 ps, hold -8.5 ps, port skew 64.1 ps, 150
@@ -162,23 +164,23 @@ records in `runs/`.
 |---|---|---|---|
 | sustained throughput, uniform keys | at least 2.5 values/cycle | 2.891 at `REPLAY_ENTRIES` = 4, 3.144 at 8 | bench `test=workload`, `7039352` and `119e02a` |
 | bypass rate | 1 beat/cycle | 1.0 beats/cycle | bench `test=bypass`, `7039352` |
-| testbench | all runs pass | 11 of 11 | whole sign-off `r20_whole` (bench 15 of 15 items), RTL of `7039352`, constraints of `ee1e9ae` |
+| testbench | all runs pass | 11 of 11 | whole sign-off `r22_whole` (bench 15 of 15 items), RTL of `7039352`, constraints of `ee1e9ae` |
 | coverage | 90% lines and branches | 99.2% lines, 98.4% branches (passes again in `r13_whole`) | `signoff --only coverage`, RTL of `7039352` |
 | mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 (survivors 6, 12, 16, 92, 99; the same in `r13_whole`) | `signoff --only mutants`, RTL of `7039352`, run at `b257ccb` |
 | protocol model | no error or deadlock | pass: 5.8, 2.5, 2.2 and 0.08 million states | `make model`, `f9fd76f` |
-| cells | about 50,000 placed | 84,839 at synthesis (70,807 switched); 83,808 standard cells after detailed placement with scan and repair, taps left out; 93,206 standard cells in r20's final database (r19: 92,583) | r05 `7039352`, r07 `5bc1fa9`, r20 |
-| SLVT share | at most 32% of cells | 1.0% of 93,206 standard cells, routed (LVT 50.6%, RVT 48.4%; r19: 0.8%) | `scripts/slvt_share`, r20 final database |
-| utilization of the L | 54% routed | frozen outline: 53.1% routed (r20, cells and taps 13,862 um2, macros 6,554 um2, over 38,477 um2; r19 and r18: 52.9%, r13: 52.4%); 50.7% after global placement (`make test`) | r20 `410ab6e`, r19 `6bf619e`, r13 `e907bb8` |
+| cells | about 50,000 placed | 84,839 at synthesis (70,807 switched); 83,808 standard cells after detailed placement with scan and repair, taps left out; 93,228 standard cells in r22's final database (r20: 93,206) | r05 `7039352`, r07 `5bc1fa9`, r22 |
+| SLVT share | at most 32% of cells | 1.0% of 93,228 standard cells, routed (r20: 1.0%, LVT 50.6%, RVT 48.4%) | `scripts/slvt_share`, r22 final database |
+| utilization of the L | 54% routed | frozen outline: 53.1% routed (r22, cells and taps 13,865 um2, macros 6,554 um2, over 38,477 um2; r20: 53.1%, r19 and r18: 52.9%, r13: 52.4%); 50.7% after global placement (`make test`) | r22 `410ab6e` and ECO at `e820045`, r19 `6bf619e`, r13 `e907bb8` |
 | placed timing, every mode | WNS no worse than -50 ps at SS | `func`, `bypass`, `mbist` -7.0 ps (TNS -13.4 ps, hold -0.3 ps); `shift` +693 ps | r07, `5bc1fa9` |
 | congestion | routable | global-route overflow 0 in the first and second route (r11 on the same outline with the RAM row below the notch: 2,386) | r12 `a5a4d7e`, r13 `6bf68ae` |
-| static IR drop, each rail | at most 3% at 1.25 times power (2.4% at the workload's) | open: sign-off at the workload's power VDD 3.48% (the bottom strip between the left and egress pockets; r19: 4.26% at the top of the notch's left strip), VDD_SW 5.93%, VSS 4.24% (reorder RAM 2, with the locked `macro_mw` added to each macro's Liberty power); own estimate on r20's final database at 1.25 times VDD 3.53%, VDD_SW 1.83%, VSS 1.97% (the macros at the requirements' 3.0 and 1.5 mW; r19: 4.40%, 1.70%, 1.59%) | `r20_whole`; `scripts/ir_estimate`, r20 |
-| scan | chains of at most 600 flops, one clock and domain each | 24 chains, 18 to 592 flops (13,380 flops); chain check passes and all 24 chains flush clean on r20's final database and netlist (flush with the 10 ps flop delay, 122 s) | `scripts/check_chains.tcl`, `scripts/chain_flush`, r20 |
-| exit criterion | always-on outputs known with the table unknown | pass on r20's final netlist (10,654 flop and 12 memory outputs under `u_table` forced to X, 322 clamps isolating) and on its synthesized netlist, bypass 1.0 beat/cycle; earlier after the clock tree (r08) and on r10's routed netlist; `scan_out[23:18]` left out (data registers without reset end the always-on chains) | `scripts/exit_criterion`, r20 (and r19) |
+| static IR drop, each rail | at most 3% at 1.25 times power (2.4% at the workload's) | open: sign-off at the workload's power VDD 1.88% (passes; r20: 3.48% with the strips' bump sites on VDD_SW), VDD_SW 7.48%, VSS 4.24% (reorder RAM 2, with the locked `macro_mw` added to each macro's Liberty power); own estimate on r22's final database at 1.25 times power, macros at the requirements' 3.0 and 1.5 mW: VDD 1.92%, VDD_SW 2.12%, VSS 1.97%, all within 3% (r20 with the old bump sites: 3.53%, 1.83%, 1.97%) | `r22_whole`; `scripts/ir_estimate`, r22 |
+| scan | chains of at most 600 flops, one clock and domain each | 24 chains, 18 to 592 flops (13,380 flops); chain check passes and all 24 chains flush clean on r22's final database and netlist (flush with the 10 ps flop delay, 115 s) | `scripts/check_chains.tcl`, `scripts/chain_flush`, r22 |
+| exit criterion | always-on outputs known with the table unknown | pass on r22's final netlist (10,654 flop and 12 memory outputs under `u_table` forced to X, 322 clamps isolating) and on its synthesized netlist, bypass 1.0 beat/cycle; earlier after the clock tree (r08) and on r10's routed netlist; `scan_out[23:18]` left out (data registers without reset end the always-on chains) | `scripts/exit_criterion`, r22 (and r20) |
 | timing after the clock tree | closed at SS and FF | r20: setup -0.1 ps, hold -51.2 ps at FF with the 15 ps input guard band (`pwr_ack` into `ack_pin`, met in the global route stage), +10.1 ps at SS; r19: -0.2, +3.4, +12.3 | r20 `410ab6e`, r19 `6bf619e` |
 | timing after global route | nearly met before detailed routing | r20: setup +19.4 ps, hold -13.8 ps at FF with the 15 ps input guard band (one endpoint; hold repair at its 2% bound), +18.2 ps at SS, 0 slew misses; r19: +16.3 ps, -11.4 ps | r20 `410ab6e`, r19 `6bf619e` |
 | global-route overflow | none before detailed routing | r20: 0 after both routes and the incremental one, 944,674 um of wire, M2 to M7 at 24.8% (r19: 0, 944,733 um) | r20 `410ab6e`, r19 `6bf619e` |
-| routing, DRC, LVS | clean | closed: no router marker after the detailed route (six rounds); sign-off routing, DRC and LVS pass (r19 the same; r18: 11 markers) | `r20_whole`, r20 `410ab6e` |
-| timing on extracted parasitics | closed in every mode at SS and FF | closed: sign-off slack passes in `func`, `bypass`, `mbist` and `shift` at SS, TT and FF: setup +11.8 ps at SS, hold +4.3 ps at FF (+2.7 at SS), port skew 44.1 ps at FF (34.3 ps at SS, 41.6 ps at TT) against 50, clock-pin slew 39.3 ps at TT against 60; open in electrical: 7 slew misses at SS (r19: setup +21.3 ps, hold +3.0 ps at FF, 10 slew misses) | `r20_whole`, r20 `410ab6e` and ECO at `5b1813a` |
+| routing, DRC, LVS | clean | closed: no router marker after the detailed route (six rounds) and after the ECO's route of 57 nets (four rounds); sign-off routing, DRC and LVS pass (r20 and r19 the same; r18: 11 markers) | `r22_whole`, r22 `410ab6e` and ECO at `e820045` |
+| timing on extracted parasitics | closed in every mode at SS and FF | open: sign-off setup passes in `func`, `bypass`, `mbist` and `shift` at SS, TT and FF (+11.8 ps at SS), hold misses at FF by 2.8 ps at one shift path (+2.7 ps at SS), port skew 44.1 ps against 50, clock-pin slew 39.3 ps at TT against 60; electrical: 5 slew misses at SS, 6 at FF, on one net (r20: slack passed with hold +4.3 ps at FF, 7 and 22 slew misses) | `r22_whole`, r22 `410ab6e` and ECO at `e820045` |
 
 The run table and a record of each run are in [runs/](runs/).
 
@@ -196,13 +198,18 @@ output port:
 | 92 | `seen_low` in `u_bist_control` toggles | identical ports on every run: a BIST run cannot start while the table's done is still 1 |
 | 99 | `seen_low` inverted | done rises one core cycle later at the end of a run of about 2,600 cycles, read through the synchronized TAP |
 
-The ECO's cell path stalled on r20 (above): its second legalization, with
-every unchanged cell locked, ran in OpenDP's annealing of the switched
-region's group for over 20 minutes; the fix in `eco.tcl` (no second
-legalization without a hold repair) has not run yet, and the first
-legalization may meet the same stall on another design state. `make test`
-places by wire length alone, so its floorplan and chain checks and
-`signoff --early` judge a placement that differs from the flow's; the
+The ECO's cell path stalled on r20 in its second legalization, which ran
+in OpenDP's annealing of the switched region's group for over 20 minutes;
+since `57e8d1c` a second legalization places only the buffers of a hold
+repair, and in r22 none was needed. The ECO's own view after its repairs
+times every new net without wires, so only the route's extraction and
+sign-off judge them. The flow's two-corner sessions read the FF Liberty
+beside the SS one, whose timing groups differ (OpenSTA's STA-1111), and
+their fast-corner slews came out up to 10% under sign-off's; the ECO's 10%
+slew margin stands for that, and its fast-corner hold, +3.1 ps on r20's
+routed database where sign-off read +4.3 ps, was not studied further.
+`make test` places by wire length alone, so its floorplan and chain checks
+and `signoff --early` judge a placement that differs from the flow's; the
 flow's own final database gets the floorplan and chain checks in `make
 signoff`. The flow's placement asks for the timing-driven mode, but in r19
 and r20 its reweighting never ran (no timing-driven iteration in their
@@ -214,12 +221,10 @@ judges its `keepouts` item against the pending row, which is for the
 placed design (116 cells on keep-outs after global placement); on a
 detailed-placed or final database the item passes and the check then
 fails, asking for the row to go, so `make own-checks` reports that one
-item as failed on r19's and r20's final databases (all other floorplan
-items pass there). In the same `make own-checks` run the exit criterion on the
-synthesized netlist looked under the checkout's own `build/flow`, which the
-run's build folder was not, and failed on the missing file (r19 and r20);
-run with `NETLIST` set to the run's synthesized netlist it passes. The IR
-estimate fails on VDD (3.53% at 1.25 times power on r20, 4.40% on r19). The floorplan check's
+item as failed on r20's and r22's final databases (all other floorplan
+items pass there). Up to r20 `make own-checks` ran the exit criterion on the
+synthesized netlist under the checkout's own `build/flow`, not the run's
+build folder; since `a53c3c1` it reads the build folder's netlist. The floorplan check's
 chain item walks from the scan_in ports through up to 64 buffers (since the
 scan ports got buffers, a walk that stopped at the first buffer found no
 chain and reported "no chains stitched yet"; it now fails when flops have
@@ -281,7 +286,7 @@ Other targets:
 | `make bench` | the testbench under `signoff` |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make synth`, `floorplan`, `pdn`, `global-place`, `place` | the flow stages, each saving a database under `build/flow/` (or the folder given as `FLOW_BUILD=DIR` on make's command line; the sign-off configuration reads `build/flow/`) and rerun only when the content of its inputs changes |
-| `make cts`, `global-route`, `detail-route`, `eco`, `finish` | the back-end stages (`BACKEND_THREADS`, 4 by default; detailed routing of r10 ran at 8), each saving a database; `global-route` runs the first route and then the repair and second route; `eco` swaps threshold flavours on the paths under a 10 ps setup or 5 ps hold margin (`eco.tcl`; the flavours share their layout, so no wire changes) and keeps the routed wires; with `ECO_CELLS=1` it also repairs with added and moved cells where misses remain (slew on the extraction, setup, hold at 0 ps margin over the input guard band, each repair only for its own kind of miss) and routes the design again (`eco_route.tcl`, about as long as the detailed route; rerun up to five times, with the net of each pin that the router found without an access point unrouted) |
+| `make cts`, `global-route`, `detail-route`, `eco`, `finish` | the back-end stages (`BACKEND_THREADS`, 4 by default; detailed routing of r10 ran at 8), each saving a database; `global-route` runs the first route and then the repair and second route; `eco` swaps threshold flavours on the paths under a 10 ps setup or 5 ps hold margin (`eco.tcl`; the flavours share their layout, so no wire changes) and keeps the routed wires; with `ECO_CELLS=1` it also repairs with added and resized cells where misses remain (slew within 10% of the limit on the extraction, setup, hold at 0 ps margin over the input guard band, each repair only for its own kind of miss) and routes the design again (`eco_route.tcl`, about an hour at 8 threads; rerun up to five times, with the net of each pin that the router found without an access point unrouted), then swaps flavours for hold once more on the new extraction |
 | `make signoff` | every stage to GDS, then `signoff run signoff/inlist_filter.toml` and the project's own checks on the final database |
 | `make flow-timing` | slack of every mode at the slow corner on the placed design |
 | `make ir-estimate` | IR estimate of the three supply nets from the bumps, with maps |
