@@ -1,5 +1,5 @@
-r22: slew repair on the extraction, and VDD on the strips' bumps
-===============================================================
+r22 and r23: slew repair on the extraction, and VDD on the strips' bumps
+=======================================================================
 
 Why
 ---
@@ -151,5 +151,28 @@ the floorplan check passes all items but ``keepouts``, as on r20.
 Not checked: the ECO's own view after its repairs times every new net
 without wires (the second slew round reads 0 pins for that reason), so
 only the route's extraction and sign-off judge them.
+
+r23
+---
+
+r23 reruns the ECO on r20's routed database at ``c609d66``: the repair on
+the extraction ahead of ``repair_design``, and hold swaps after the ECO's
+route. The repair found 123 pins over 288 ps on 21 nets, made 17 drivers
+stronger and split 4 nets (the bypass compactor's among them), which left
+none on its own view; ``repair_design`` then found nothing. 21 cells were
+added or resized and legalized at once (largest move 1.7 um), and 68 nets
+were routed again. The route's first attempt stopped on DRT-1231 at the
+same scan enable as r22's, and the recipe's retry (now working) routed
+again with that net unrouted: five rounds (339, 17, 12, 4, 4 markers), 55
+minutes at 8 threads, 36.5 GB. On its extraction: setup +11.8 ps, hold
++3.1 ps at FF and +2.7 ps at SS (no hold swap needed), 0 slew misses.
+
+Four router markers are left, so r23 is no sign-off candidate: a metal
+spacing and an end-of-line spacing on M4 between reorder RAM 3's pin and
+the row compactor's net ``_220_`` (whose driver the repair made stronger),
+at (154.87, 12.54) um, and two recheck markers on ``u_table/net6133`` at
+(169.42, 23.17) um on M2 and M3. The ECO route allows four rounds after
+the first; it stopped with the four. Whether sign-off's slew and hold pass
+on r23 was not read in this stop.
 
 .. image:: layout_r22_final.png

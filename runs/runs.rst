@@ -264,6 +264,17 @@ ones with the scan enable free for hold).
        electrical (5 slew misses), slack (hold -2.8 ps) and IR (``VDD_SW``,
        VSS with the locked macro power) fail; VDD 1.88% passes
      -
+   * - r23
+     - ``410ab6e``, ECO ``c609d66`` (cells)
+     - the repair on the extraction ahead of ``repair_design``, hold swaps
+       after the ECO's route
+     - +11.8 after the ECO's route
+     - 0
+     - +3.1 at FF, +2.7 at SS after the ECO's route
+     - ECO route of 68 nets, 5 rounds, wire 775,456 um
+     - 4 router markers left (M4 spacing at reorder RAM 3's pin, two
+       rechecks); 0 slew misses on the flow's extraction; not signed off
+     -
 
 Records: :doc:`r01_first_synthesis`, :doc:`r02_first_global_placement`,
 :doc:`r03_placed_timing`, :doc:`r04_fanout_fixes`, :doc:`r05_placement_repair`,
@@ -272,4 +283,4 @@ Records: :doc:`r01_first_synthesis`, :doc:`r02_first_global_placement`,
 :doc:`r13e_eco`, :doc:`r14_spread_placement` (with r15 and r16),
 :doc:`r17_spread_fill` (with the trials t17 to t21), :doc:`r18_region_placement`
 (with the trial t22 and r18_whole), :doc:`r19_signoff_fixes` (with the trial t23 and
-r19_whole), :doc:`r20_slew_ir`, :doc:`r22_eco_slew_bumps` (with r21 and the trial t24).
+r19_whole), :doc:`r20_slew_ir`, :doc:`r22_eco_slew_bumps` (with r21, r23 and the trial t24).

@@ -64,13 +64,13 @@ Open (`r22_whole`, SIGNOFF FAIL):
   shift path from `u_table/u_loader/read_valid[1]` to `c0[26]/SI`, which met
   before the ECO's route (hold +2.7 ps at SS, +2.8 ps at TT; r20: +4.3 ps
   at FF). `c609d66` swaps flavours for hold again on the ECO route's
-  extraction; that ECO has not yet been run through sign-off.
+  extraction (r23, below).
 * electrical: 5 slew misses at SS and TT, 6 at FF (r20: 7, 6, 22), all
   loads of one net in the bypass path's compactor, 60 loads behind a
   repeater, 325.9 ps at SS and 338.9 ps at FF against 320. `repair_design`
   had rebuffered that net ahead of the ECO's repair on the extraction;
-  `1d0280c` runs the latter first. r20's 15 scan enables over at FF and set
-  bank 7's `_353_` pass.
+  `1d0280c` runs the latter first (r23, below). r20's 15 scan enables over
+  at FF and set bank 7's `_353_` pass.
 * ir, at the workload's power: VDD_SW 7.48% and VSS 4.24% (at reorder RAM
   2) against 2.4%. The locked `[power] macro_mw` adds the requirements' 3.0
   and 1.5 mW to each macro's own Liberty power, so sign-off counts 5.9 and
@@ -101,6 +101,18 @@ chains), SLVT 1.0% of 93,228 standard cells, utilization 53.1% of the L
 (cells and taps 13,865 um2), the IR estimate passes, the exit criterion
 passes on the synthesized and final netlists, four-state reset passes, and
 the floorplan check passes all items but `keepouts` (as on r20).
+
+**Run r23** (`runs/r22_eco_slew_bumps.rst`) reran the ECO on the same
+routed database at `c609d66`, with the repair on the extraction ahead of
+`repair_design` and hold swaps after the ECO's route: 17 stronger drivers
+and 4 split nets, 68 nets routed again (55 min, 36.5 GB, after a first
+attempt that stopped on DRT-1231 and a retry that now works). On the flow's
+extraction it reads setup +11.8 ps, hold +3.1 ps at FF, 0 slew misses, but
+its route left 4 markers (M4 spacing at reorder RAM 3's pin, two recheck
+markers), so it is no sign-off candidate. Own checks on r23's final
+database pass as on r22 (chain flush, SLVT 1.0% of 93,210 cells,
+utilization 53.1%, IR estimate, exit criterion, four-state reset); sign-off
+was not run on it in this stop.
 
 r20's record is `runs/r20_slew_ir.rst`: `scan_mode` free in the
 implementation constraints, a second slew repair after the global route's
