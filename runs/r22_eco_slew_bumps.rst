@@ -172,7 +172,13 @@ spacing and an end-of-line spacing on M4 between reorder RAM 3's pin and
 the row compactor's net ``_220_`` (whose driver the repair made stronger),
 at (154.87, 12.54) um, and two recheck markers on ``u_table/net6133`` at
 (169.42, 23.17) um on M2 and M3. The ECO route allows four rounds after
-the first; it stopped with the four. Whether sign-off's slew and hold pass
-on r23 was not read in this stop.
+the first; it stopped with the four.
+
+Sign-off's slack and electrical checks alone on r23 (``r23_timing``, 21
+min at ``-j 12``; console lines in ``r23_timing_signoff.txt``) pass every
+item in all four modes at SS, TT and FF: setup +11.8 ps at SS, hold +2.7 ps
+at SS, +6.4 ps at TT and +4.3 ps at FF, 0 slew misses (worst 303.2 ps at
+FF, a replay queue's scan enable). Each check fails only on its pending
+row. Routing, DRC, LVS, IR and the rest were not run on r23.
 
 .. image:: layout_r22_final.png

@@ -273,7 +273,8 @@ ones with the scan enable free for hold).
      - +3.1 at FF, +2.7 at SS after the ECO's route
      - ECO route of 68 nets, 5 rounds, wire 775,456 um
      - 4 router markers left (M4 spacing at reorder RAM 3's pin, two
-       rechecks); 0 slew misses on the flow's extraction; not signed off
+       rechecks); sign-off slack and electrical alone (``r23_timing``)
+       pass: hold +4.3 at FF, 0 slew misses; other checks not run
      -
 
 Records: :doc:`r01_first_synthesis`, :doc:`r02_first_global_placement`,

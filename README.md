@@ -109,10 +109,15 @@ and 4 split nets, 68 nets routed again (55 min, 36.5 GB, after a first
 attempt that stopped on DRT-1231 and a retry that now works). On the flow's
 extraction it reads setup +11.8 ps, hold +3.1 ps at FF, 0 slew misses, but
 its route left 4 markers (M4 spacing at reorder RAM 3's pin, two recheck
-markers), so it is no sign-off candidate. Own checks on r23's final
-database pass as on r22 (chain flush, SLVT 1.0% of 93,210 cells,
-utilization 53.1%, IR estimate, exit criterion, four-state reset); sign-off
-was not run on it in this stop.
+markers), so it is no sign-off candidate. Sign-off's slack and electrical
+checks alone on r23 (`signoff run --only slack,electrical`, run
+`r23_timing`, console lines in `runs/r23_timing_signoff.txt`) pass every
+item in all four modes: setup +11.8 ps at SS, +154.1 ps at TT, +199.0 ps at
+FF; hold +2.7 ps at SS, +6.4 ps at TT, +4.3 ps at FF; 0 slew misses (worst
+303.2 ps at FF); both checks fail only on their pending rows, which r23
+would clear. Own checks on r23's final database pass as on r22 (chain
+flush, SLVT 1.0% of 93,210 cells, utilization 53.1%, IR estimate, exit
+criterion, four-state reset). The other checks were not run on r23.
 
 r20's record is `runs/r20_slew_ir.rst`: `scan_mode` free in the
 implementation constraints, a second slew repair after the global route's
