@@ -45,7 +45,7 @@ $(FLOW_BUILD)/hash/eco: $(FLOW_BUILD)/hash/detail_route FORCE
 	$(call update_hash,$< flow/scripts/eco.tcl flow/scripts/swaps.tcl flow/scripts/routed_end.tcl flow/scripts/backend.tcl flow/scripts/domains.tcl flow/scripts/constraints.tcl,$(ECO_CELLS))
 
 $(FLOW_BUILD)/hash/eco_route: $(FLOW_BUILD)/hash/eco FORCE
-	$(call update_hash,$< flow/scripts/eco_route.tcl flow/scripts/swaps.tcl,$(BACKEND_THREADS))
+	$(call update_hash,$< flow/scripts/eco_route.tcl flow/scripts/swaps.tcl flow/eco_no_access.txt,$(BACKEND_THREADS))
 
 $(FLOW_BUILD)/hash/finish: $(FLOW_BUILD)/hash/eco_route FORCE
 	$(call update_hash,$< flow/scripts/finish.tcl,)
@@ -78,8 +78,10 @@ $(ECO_REPAIR_DB): $(FLOW_BUILD)/hash/eco | $(DETAIL_ROUTE_DB)
 
 # Route the repaired design. A detailed route that stops on a pin without an access point
 # (DRT-1231) is run again from the repaired database with that pin's net unrouted, up to five times.
+# The list begins with the pins that earlier ECO routes stopped on (flow/eco_no_access.txt), which
+# saves the first attempt's 21 minutes; an attempt that finds another pin adds it.
 $(ECO_DB): $(FLOW_BUILD)/hash/eco_route | $(ECO_REPAIR_DB)
-	@rm -f $(FLOW_BUILD)/reports/eco_no_access.txt
+	@cp flow/eco_no_access.txt $(FLOW_BUILD)/reports/eco_no_access.txt
 	mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
 	for attempt in 1 2 3 4 5; do
 	  echo "== 5_4_2_eco_route ($(BACKEND_THREADS) threads), attempt $$attempt"

@@ -15,14 +15,19 @@ set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal M2-M7 -clock M6-M7
 
 # Pins that an earlier attempt found without an access point (DRT-1231, listed by the stage's
-# recipe from its log): their nets were not rerouted by the ECO, and the router reaches such a pin
-# again once the net's wire is gone, as for r13's ECO (a flop's scan enable beside new hold buffers)
+# recipe from its log, after those of flow/eco_no_access.txt): their nets were not rerouted by the
+# ECO, and the router reaches such a pin again once the net's wire is gone, as for r13's ECO (a
+# flop's scan enable beside new hold buffers). Lines that begin with # are comments.
 set no_access $build_dir/reports/eco_no_access.txt
 if {[file exists $no_access]} {
   set file [open $no_access]
   set pins [split [string trim [read $file]] "\n"]
   close $file
   foreach pin_name $pins {
+    set pin_name [string trim $pin_name]
+    if {$pin_name eq "" || [string index $pin_name 0] eq "#"} {
+      continue
+    }
     if {![regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name]} {
       error "unparsed pin in $no_access: $pin_name"
     }
@@ -38,8 +43,11 @@ if {[file exists $no_access]} {
   }
 }
 
-# The rounds also work on the markers that the detailed route stage left: r13 left 2,606 after
-# eight rounds, falling by about a tenth a round at 15 minutes each, so the ECO allows five more.
+# The rounds also work on the markers that the detailed route stage left. The first two rounds
+# route the whole design again (20 and 18 minutes in r23); the later ones work only around markers
+# and took under a minute each, so the ECO allows up to 21 rounds: r23 stopped after five with
+# 622/69/33/4/4 markers (M4 spacing at reorder RAM 3's pin, two rechecks on one net), which
+# the later rounds, with their larger tiles, get to work on.
 # An ECO of threshold swaps alone changed no net (eco.tcl), and the route is left as it is.
 set file [open $build_dir/reports/eco_rerouted_nets.txt]
 set rerouted [string trim [read $file]]
@@ -49,7 +57,7 @@ if {![string is integer -strict $rerouted]} {
 }
 set file [open $build_dir/reports/eco_violations.txt w]
 if {$rerouted > 0} {
-  detailed_route -droute_end_iter 4 -save_guide_updates -verbose 1 \
+  detailed_route -droute_end_iter 20 -save_guide_updates -verbose 1 \
     -output_drc $build_dir/reports/eco_drc.rpt
   puts $file "router violations: [detailed_route_num_drvs]"
 } else {
