@@ -1,10 +1,14 @@
 # Implementation flow after placement: clock tree, routing, ECO and finishing
 
-BACKEND_THREADS ?= 4
+# The runs of record (r20 to r24) ran every back-end stage at 8 threads with ECO_CELLS = 1, and the
+# router's and repairs' results follow the thread count, so these are the defaults: a plain make
+# rebuilds those runs' databases.
+BACKEND_THREADS ?= 8
 # The ECO swaps threshold flavours, which needs no new wire. With ECO_CELLS = 1 it also adds and
 # moves cells where misses remain, and its routing part then routes the whole design again
-# (about as long as the detailed route stage).
-ECO_CELLS ?= 0
+# (about as long as the detailed route stage, 36 GB at 8 threads). With ECO_CELLS = 0 r20's
+# routed design kept slew misses at every corner.
+ECO_CELLS ?= 1
 BACKEND_RUN = FLOW_BUILD_DIR=$(abspath $(FLOW_BUILD)) FLOW_THREADS=$(BACKEND_THREADS) ECO_CELLS=$(ECO_CELLS) \
   /usr/bin/time -o $(FLOW_BUILD)/logs/$(1).time -f '%e %M' \
   openroad -no_splash -no_init -threads $(BACKEND_THREADS) -exit $(2)
