@@ -104,7 +104,7 @@ chain-check: $(GLOBAL_PLACE_DB)
 
 floorplan-check: $(GLOBAL_PLACE_DB)
 	@echo "== floorplan check"
-	FLOORPLAN_DB=$(GLOBAL_PLACE_DB) $(OPENROAD_RUN) scripts/check_floorplan.tcl
+	FLOORPLAN_DB=$(GLOBAL_PLACE_DB) FLOORPLAN_STAGE=global_place $(OPENROAD_RUN) scripts/check_floorplan.tcl
 
 early: $(GLOBAL_PLACE_DB)
 	@echo "== signoff early"

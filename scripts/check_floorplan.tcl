@@ -193,7 +193,15 @@ foreach inst [$block getInsts] {
     }
   }
 }
-verdict keepouts [expr {$intruders == 0}] "$intruders cells inside the notch or a macro's halo"
+# Global placement leaves cells overlapping the keep-outs, which detailed placement clears; that
+# stage's result is an item of its own (FLOORPLAN_STAGE=global_place, set by make floorplan-check),
+# so that a row listing it leaves the check of a legalized database whole.
+set stage [expr {[info exists ::env(FLOORPLAN_STAGE)] ? $::env(FLOORPLAN_STAGE) : ""}]
+if {$stage ni {"" global_place}} {
+  error "unknown FLOORPLAN_STAGE $stage (global_place or unset)"
+}
+verdict [expr {$stage eq "global_place" ? "keepouts_global_place" : "keepouts"}] [expr {$intruders == 0}] \
+  "$intruders cells inside the notch or a macro's halo"
 
 # Pin sides: ingress on the notch's inner edges, egress on the bottom edge, TAP and power on the left edge
 set tolerance [expr {0.3 * $dbu}]
@@ -365,8 +373,11 @@ if {$chains == 0 && $stitched > 0} {
 verdict scan_chains [expr {[llength $chain_problems] == 0}] \
   [expr {$chains == 0 && $stitched == 0 ? "no chains stitched yet" : "$chains chains[expr {[llength $chain_problems] ? ": [join $chain_problems {; }]" : ""}]"}]
 
-# Rows that name no check here are a mistake in the list
+# Rows that name no check here are a mistake in the list; a row for another stage's item stands
 dict for {name reason} $listed {
+  if {$name eq "keepouts_global_place" && $stage ne "global_place"} {
+    continue
+  }
   puts "FAIL floorplan_$name in signoff/pending names no check"
   incr failures
 }
