@@ -91,8 +91,8 @@ listed in ``design.json``.
      - VDD takes at most a sixth of M8/M9 over the switched region, bumps
        are fed across their pads, straps below M8 where needed.
      - IR estimate on the placed design (``scripts/ir_estimate``, r05 and
-       r07) and on the final database (r22: every rail within 3% at 1.25
-       times power), then ``signoff`` ir (``r22_whole``: VDD passes;
+       r07) and on the final database (r22 and r24: every rail within 3% at
+       1.25 times power), then ``signoff`` ir (``r22_whole``, ``r24_whole``: VDD passes;
        ``VDD_SW`` and VSS are read with the locked macro power, a pending
        item)
    * - DR11
@@ -103,8 +103,8 @@ listed in ``design.json``.
        strips and by VDD on M8/M9. Bump sites over the strips feed VDD or
        VSS (since r22; up to r20 the bottom strip's sites fed ``VDD_SW``).
      - IR estimate on the placed design (r05, r07) and on the final
-       database (r22: VDD 1.92% at 1.25 times power), then ``signoff`` ir
-       (``r22_whole``: VDD 1.88% against 2.4%)
+       database (r22 and r24: VDD 1.92% at 1.25 times power), then ``signoff`` ir
+       (``r22_whole``, ``r24_whole``: VDD 1.88% against 2.4%)
    * - DR12
      - Sub-table 1's four banks and two channels need 87 um below a notch
        that leaves 77 um.

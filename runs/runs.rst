@@ -276,6 +276,19 @@ ones with the scan enable free for hold).
        rechecks); sign-off slack and electrical alone (``r23_timing``)
        pass: hold +4.3 at FF, 0 slew misses; other checks not run
      -
+   * - r24
+     - ``410ab6e``, ECO repair ``c609d66``, ECO route ``6af5c71``
+     - up to 21 rounds in the ECO's route, the known DRT-1231 pin's net
+       unrouted from the start; whole sign-off ``r24_whole``
+     - +11.8 after the ECO's route; sign-off +11.8 at SS
+     - 0
+     - +3.1 at FF, +2.7 at SS after the ECO's route; sign-off +4.3 at FF,
+       +2.7 at SS
+     - ECO route of 68 nets, 6 rounds (622/69/33/4/4/0), wire 775,458 um
+     - no router marker; every sign-off check passes its items but IR
+       (``VDD_SW`` 7.48%, VSS 4.24% with the locked macro power); VDD
+       1.88%, 0 slew misses, DRC and LVS clean
+     -
 
 Records: :doc:`r01_first_synthesis`, :doc:`r02_first_global_placement`,
 :doc:`r03_placed_timing`, :doc:`r04_fanout_fixes`, :doc:`r05_placement_repair`,
@@ -284,4 +297,5 @@ Records: :doc:`r01_first_synthesis`, :doc:`r02_first_global_placement`,
 :doc:`r13e_eco`, :doc:`r14_spread_placement` (with r15 and r16),
 :doc:`r17_spread_fill` (with the trials t17 to t21), :doc:`r18_region_placement`
 (with the trial t22 and r18_whole), :doc:`r19_signoff_fixes` (with the trial t23 and
-r19_whole), :doc:`r20_slew_ir`, :doc:`r22_eco_slew_bumps` (with r21, r23 and the trial t24).
+r19_whole), :doc:`r20_slew_ir`, :doc:`r22_eco_slew_bumps` (with r21, r23 and the trial t24), :doc:`r24_eco_route_rounds`
+(with r24_whole and r25).

@@ -20,9 +20,9 @@ corner, and the cells coloured by unit: lanes blue, loader purple, set banks
 orange, replay queues pink, reorder lanes teal, compactor green, always-on
 cells red. Black outlines are the switched region `PD_TABLE`; since
 `6fd59e5` the switched cells are placed inside it by the placer itself
-(`runs/r18_region_placement.rst`). r22 shares this placement; its
-final layout is `runs/layout_r22_final.png`, its record
-`runs/r22_eco_slew_bumps.rst`.
+(`runs/r18_region_placement.rst`). r22 and r24 share this placement;
+r24's final layout is `runs/layout_r24_final.png`, its record
+`runs/r24_eco_route_rounds.rst`.
 
 ## Status
 
@@ -44,42 +44,68 @@ r10's routed areas to 53.3% (`flow/scripts/floorplan.tcl`).
 
 Closed: the RTL, its specification, the protocol models, the reference
 model and the testbench pass; scan is inserted (24 chains). The whole
-sign-off on r22's final database (`signoff run`, every check, from the
-checkout with the configuration pointed at that build; flow at `410ab6e` to
-the detailed route, ECO and finish at `e820045`, RTL and constraints
-unchanged since `ee1e9ae`; run `r22_whole`, 60 min at `-j 10`, console
-lines in `runs/r22_whole_signoff.txt`) passes 25 checks: lock, design,
-bench, coverage, mutants, size, structure, equivalence, RTL comparison,
-gate-level simulation, crossings, placement, macros, grid, power,
-parasitics, corners, clocks, routing, constraints, exceptions, SDC, goals,
-DRC and LVS (frozen, antenna, rebuilt, levels and faults do not apply).
-Setup passes in all four modes: +11.8 ps at SS, +154.4 ps at TT, +198.8 ps
-at FF; port skew 44.1 ps against 50; clock-pin slew 39.3 ps at TT against
-60. The router left no marker, and DRC and LVS are clean. VDD's static drop
-passes at 1.88% (r20: 3.48%).
+sign-off on r24's final database (`signoff run`, every check, from the
+checkout at `c48368f` with a copy of `signoff/inlist_filter.toml` whose
+`[files]` point at that build; flow at `410ab6e` to the detailed route,
+ECO repair at `c609d66`, ECO route and finish at `6af5c71`, RTL and
+constraints unchanged since `ee1e9ae`; run `r24_whole`, 47 min at `-j 7`,
+console lines in `runs/r24_whole_signoff.txt`, record
+`runs/r24_eco_route_rounds.rst`) passes every item of every check but IR:
+lock, design, bench, coverage, mutants, size, structure, equivalence, RTL
+comparison, gate-level simulation, crossings, placement, macros, grid,
+routing, power, DRC, LVS, corners, parasitics, slack, clocks, electrical,
+constraints, exceptions, SDC and goals (frozen, antenna, rebuilt, levels
+and faults do not apply). Setup passes in all four modes: +11.8 ps at SS,
++154.1 ps at TT, +199.0 ps at FF, TNS 0; hold +2.7 ps at SS, +6.4 ps at
+TT, +4.3 ps at FF; port skew 44.1 ps against 50; clock-pin slew 39.3 ps at
+TT against 60; no slew miss (worst 303.2 ps at FF against 320). The router
+left no marker, and DRC and LVS are clean. VDD's static drop passes at
+1.88%. `runs/signoff.csv` holds that run's 23 figures (`--record`).
 
-Open (`r22_whole`, SIGNOFF FAIL):
+Open:
 
-* slack: hold at FF misses by 2.8 ps at one endpoint in every mode, the
-  shift path from `u_table/u_loader/read_valid[1]` to `c0[26]/SI`, which met
-  before the ECO's route (hold +2.7 ps at SS, +2.8 ps at TT; r20: +4.3 ps
-  at FF). `c609d66` swaps flavours for hold again on the ECO route's
-  extraction (r23, below).
-* electrical: 5 slew misses at SS and TT, 6 at FF (r20: 7, 6, 22), all
-  loads of one net in the bypass path's compactor, 60 loads behind a
-  repeater, 325.9 ps at SS and 338.9 ps at FF against 320. `repair_design`
-  had rebuffered that net ahead of the ECO's repair on the extraction;
-  `1d0280c` runs the latter first (r23, below). r20's 15 scan enables over
-  at FF and set bank 7's `_353_` pass.
-* ir, at the workload's power: VDD_SW 7.48% and VSS 4.24% (at reorder RAM
-  2) against 2.4%. The locked `[power] macro_mw` adds the requirements' 3.0
-  and 1.5 mW to each macro's own Liberty power, so sign-off counts 5.9 and
-  7.1 mW per macro; that limit misstates the requirements and stays a
-  pending item. The own estimate at 1.25 times power, with the
-  requirements' figures, passes every rail on r22's final database: VDD
-  1.92%, VDD_SW 2.12%, VSS 1.97%.
-* record: no committed `runs/signoff.csv`, since the run's configuration
-  was a copy named after the run.
+* ir (`r24_whole`, at the workload's power): `VDD_SW` 7.48% and VSS 4.24%
+  (at reorder RAM 2) against 2.4%. The locked `[power] macro_mw` adds the
+  requirements' 3.0 and 1.5 mW to each macro's own Liberty power, so
+  sign-off counts 5.9 and 7.1 mW per macro; that limit misstates the
+  requirements and stays a pending item. The own estimate at 1.25 times
+  power, with the requirements' figures, passes every rail on r24's final
+  database: VDD 1.92%, `VDD_SW` 2.12%, VSS 1.97%.
+* The committed configuration reads `build/flow`, which does not yet hold
+  a final database: r24 ran in a build folder of its own. So the checks
+  that pass in `r24_whole` stand in `signoff/pending` with that run named,
+  and each fails in `r24_whole` only on its row ("remove the row"). r25
+  rebuilds `build/flow` from synthesis with the committed flow at
+  `c48368f` (`make signoff`'s stages); its logs from the floorplan to the
+  global route equal r20's line for line, and it had reached the detailed
+  route when this README was written. Its sign-off has not been run.
+* utilization: 53.1% of the L against the 54% the outline was sized for
+  (DR14); the outline was not changed, since that reruns the whole flow.
+* The exit criterion leaves out `scan_out[23:18]` (see Verification
+  gaps).
+
+**Run r24** (`runs/r24_eco_route_rounds.rst`) routes r23's ECO again with
+up to 21 router rounds, where r23 allowed five and stopped with four
+markers; the later rounds work only around markers and took under a
+minute each. Rounds 0 to 4 repeat r23's exactly (622, 69, 33, 4 and 4
+markers by the router's own check), and round 5, the first with the
+router's stubborn-tile strategy, ends with 0. The pin on which r22's and
+r23's ECO routes first stopped (DRT-1231) is listed in
+`flow/eco_no_access.txt`, and its net is unrouted from the start, which
+saved the 21-minute first attempt: the route took 49 min at 8 threads,
+36.5 GB. On the flow's extraction: setup +11.8 ps, hold +3.1 ps at FF, 0
+slew misses. Own checks on r24's final database: chain check and flush
+pass (24 chains), SLVT 1.0% of 93,210 standard cells, utilization 53.1%
+of the L (cells and taps 13,864 um2), the IR estimate passes, the exit
+criterion passes on the synthesized and final netlists, four-state reset
+passes; the floorplan check failed only its `keepouts` row, which since
+`f50180b` is an item of the global placement's check alone, so that the
+check on r24's final database passes whole.
+
+The back-end defaults are now 8 threads and `ECO_CELLS=1`, as in every run
+of record (`c48368f`): before that, a plain `make signoff` would have run
+the back end at 4 threads and without the ECO's cells, which is not the
+flow that r20 to r24 ran.
 
 **Run r22.** r22 takes r20's last slew and VDD misses
 (`runs/r22_eco_slew_bumps.rst`). Sign-off reads the fast corner in a
@@ -181,23 +207,23 @@ records in `runs/`.
 |---|---|---|---|
 | sustained throughput, uniform keys | at least 2.5 values/cycle | 2.891 at `REPLAY_ENTRIES` = 4, 3.144 at 8 | bench `test=workload`, `7039352` and `119e02a` |
 | bypass rate | 1 beat/cycle | 1.0 beats/cycle | bench `test=bypass`, `7039352` |
-| testbench | all runs pass | 11 of 11 | whole sign-off `r22_whole` (bench 15 of 15 items), RTL of `7039352`, constraints of `ee1e9ae` |
+| testbench | all runs pass | 11 of 11 | whole sign-off `r24_whole` (bench 15 of 15 items), RTL of `7039352`, constraints of `ee1e9ae` |
 | coverage | 90% lines and branches | 99.2% lines, 98.4% branches (passes again in `r13_whole`) | `signoff --only coverage`, RTL of `7039352` |
 | mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 (survivors 6, 12, 16, 92, 99; the same in `r13_whole`) | `signoff --only mutants`, RTL of `7039352`, run at `b257ccb` |
 | protocol model | no error or deadlock | pass: 5.8, 2.5, 2.2 and 0.08 million states | `make model`, `f9fd76f` |
-| cells | about 50,000 placed | 84,839 at synthesis (70,807 switched); 83,808 standard cells after detailed placement with scan and repair, taps left out; 93,228 standard cells in r22's final database (r20: 93,206) | r05 `7039352`, r07 `5bc1fa9`, r22 |
-| SLVT share | at most 32% of cells | 1.0% of 93,228 standard cells, routed (r20: 1.0%, LVT 50.6%, RVT 48.4%) | `scripts/slvt_share`, r22 final database |
-| utilization of the L | 54% routed | frozen outline: 53.1% routed (r22, cells and taps 13,865 um2, macros 6,554 um2, over 38,477 um2; r20: 53.1%, r19 and r18: 52.9%, r13: 52.4%); 50.7% after global placement (`make test`) | r22 `410ab6e` and ECO at `e820045`, r19 `6bf619e`, r13 `e907bb8` |
+| cells | about 50,000 placed | 84,839 at synthesis (70,807 switched); 83,808 standard cells after detailed placement with scan and repair, taps left out; 93,210 standard cells in r24's final database (r22: 93,228, r20: 93,206) | r05 `7039352`, r07 `5bc1fa9`, r24 |
+| SLVT share | at most 32% of cells | 1.0% of 93,210 standard cells, routed (LVT 50.6%, RVT 48.4%; r22 and r20: 1.0%) | `scripts/slvt_share`, r24 final database |
+| utilization of the L | 54% routed | open: frozen outline, 53.1% routed (r24, cells and taps 13,864 um2, macros 6,554 um2, over 38,477 um2; r22 and r20: 53.1%, r19 and r18: 52.9%, r13: 52.4%); 50.7% after global placement (`make test`) | r24 `410ab6e` and ECO at `c609d66`/`6af5c71`, r19 `6bf619e`, r13 `e907bb8` |
 | placed timing, every mode | WNS no worse than -50 ps at SS | `func`, `bypass`, `mbist` -7.0 ps (TNS -13.4 ps, hold -0.3 ps); `shift` +693 ps | r07, `5bc1fa9` |
 | congestion | routable | global-route overflow 0 in the first and second route (r11 on the same outline with the RAM row below the notch: 2,386) | r12 `a5a4d7e`, r13 `6bf68ae` |
-| static IR drop, each rail | at most 3% at 1.25 times power (2.4% at the workload's) | open: sign-off at the workload's power VDD 1.88% (passes; r20: 3.48% with the strips' bump sites on VDD_SW), VDD_SW 7.48%, VSS 4.24% (reorder RAM 2, with the locked `macro_mw` added to each macro's Liberty power); own estimate on r22's final database at 1.25 times power, macros at the requirements' 3.0 and 1.5 mW: VDD 1.92%, VDD_SW 2.12%, VSS 1.97%, all within 3% (r20 with the old bump sites: 3.53%, 1.83%, 1.97%) | `r22_whole`; `scripts/ir_estimate`, r22 |
-| scan | chains of at most 600 flops, one clock and domain each | 24 chains, 18 to 592 flops (13,380 flops); chain check passes and all 24 chains flush clean on r22's final database and netlist (flush with the 10 ps flop delay, 115 s) | `scripts/check_chains.tcl`, `scripts/chain_flush`, r22 |
-| exit criterion | always-on outputs known with the table unknown | pass on r22's final netlist (10,654 flop and 12 memory outputs under `u_table` forced to X, 322 clamps isolating) and on its synthesized netlist, bypass 1.0 beat/cycle; earlier after the clock tree (r08) and on r10's routed netlist; `scan_out[23:18]` left out (data registers without reset end the always-on chains) | `scripts/exit_criterion`, r22 (and r20) |
+| static IR drop, each rail | at most 3% at 1.25 times power (2.4% at the workload's) | open: sign-off at the workload's power VDD 1.88% (passes; r20: 3.48% with the strips' bump sites on VDD_SW), VDD_SW 7.48%, VSS 4.24% (reorder RAM 2, with the locked `macro_mw` added to each macro's Liberty power); own estimate on r24's final database at 1.25 times power, macros at the requirements' 3.0 and 1.5 mW: VDD 1.92%, VDD_SW 2.12%, VSS 1.97%, all within 3% (the same on r22; r20 with the old bump sites: 3.53%, 1.83%, 1.97%) | `r24_whole` (and `r22_whole`); `scripts/ir_estimate`, r24 |
+| scan | chains of at most 600 flops, one clock and domain each | 24 chains, 18 to 592 flops (13,380 flops); chain check passes and all 24 chains flush clean on r24's final database and netlist (flush with the 10 ps flop delay, 74 s) | `scripts/check_chains.tcl`, `scripts/chain_flush`, r24 |
+| exit criterion | always-on outputs known with the table unknown | pass on r24's final netlist (10,654 flop and 12 memory outputs under `u_table` forced to X, 322 clamps isolating) and on its synthesized netlist, bypass 1.0 beat/cycle; earlier on r22's and r20's final netlists, after the clock tree (r08) and on r10's routed netlist; `scan_out[23:18]` left out (data registers without reset end the always-on chains) | `scripts/exit_criterion`, r24 |
 | timing after the clock tree | closed at SS and FF | r20: setup -0.1 ps, hold -51.2 ps at FF with the 15 ps input guard band (`pwr_ack` into `ack_pin`, met in the global route stage), +10.1 ps at SS; r19: -0.2, +3.4, +12.3 | r20 `410ab6e`, r19 `6bf619e` |
 | timing after global route | nearly met before detailed routing | r20: setup +19.4 ps, hold -13.8 ps at FF with the 15 ps input guard band (one endpoint; hold repair at its 2% bound), +18.2 ps at SS, 0 slew misses; r19: +16.3 ps, -11.4 ps | r20 `410ab6e`, r19 `6bf619e` |
 | global-route overflow | none before detailed routing | r20: 0 after both routes and the incremental one, 944,674 um of wire, M2 to M7 at 24.8% (r19: 0, 944,733 um) | r20 `410ab6e`, r19 `6bf619e` |
-| routing, DRC, LVS | clean | closed: no router marker after the detailed route (six rounds) and after the ECO's route of 57 nets (four rounds); sign-off routing, DRC and LVS pass (r20 and r19 the same; r18: 11 markers) | `r22_whole`, r22 `410ab6e` and ECO at `e820045` |
-| timing on extracted parasitics | closed in every mode at SS and FF | open: sign-off setup passes in `func`, `bypass`, `mbist` and `shift` at SS, TT and FF (+11.8 ps at SS), hold misses at FF by 2.8 ps at one shift path (+2.7 ps at SS), port skew 44.1 ps against 50, clock-pin slew 39.3 ps at TT against 60; electrical: 5 slew misses at SS, 6 at FF, on one net (r20: slack passed with hold +4.3 ps at FF, 7 and 22 slew misses) | `r22_whole`, r22 `410ab6e` and ECO at `e820045` |
+| routing, DRC, LVS | clean | closed on r24: no router marker after the detailed route (six rounds) and after the ECO's route of 68 nets (six rounds); sign-off routing, DRC and LVS pass every item (r22, r20 and r19 the same; r23: 4 markers; r18: 11) | `r24_whole`, r24 `410ab6e`, ECO at `c609d66` and `6af5c71` |
+| timing on extracted parasitics | closed in every mode at SS and FF | closed on r24: sign-off setup passes in `func`, `bypass`, `mbist` and `shift` at SS, TT and FF (+11.8 ps at SS, +154.1 at TT, +199.0 at FF, TNS 0), hold +2.7 ps at SS, +6.4 at TT, +4.3 at FF, port skew 44.1 ps against 50, clock-pin slew 39.3 ps at TT against 60; electrical: 0 slew misses (worst 303.2 ps at FF against 320) (r22: hold -2.8 ps at FF, 5 and 6 slew misses) | `r24_whole`, r24 `410ab6e`, ECO at `c609d66` and `6af5c71` |
 
 The run table and a record of each run are in [runs/](runs/).
 
@@ -233,13 +259,15 @@ and r20 its reweighting never ran (no timing-driven iteration in their
 logs); the cause was not read.
 
 Other gaps: the exit criterion leaves out `scan_out[23:18]`, whose
-always-on chains end on data registers without reset. The floorplan check
-judges its `keepouts` item against the pending row, which is for the
-placed design (116 cells on keep-outs after global placement); on a
-detailed-placed or final database the item passes and the check then
-fails, asking for the row to go, so `make own-checks` reports that one
-item as failed on r20's and r22's final databases (all other floorplan
-items pass there). Up to r20 `make own-checks` ran the exit criterion on the
+always-on chains end on data registers without reset. The floorplan check's
+keep-out item after global placement (`make floorplan-check`,
+`keepouts_global_place`) misses, listed in `signoff/pending`: 99 cells on
+keep-outs in the flow's global placement (r20, r25), which detailed
+placement clears. Up to r24 the same row also stood against the final
+database's `keepouts` item, so `make own-checks` failed that item on r20's,
+r22's and r24's final databases though no cell was on a keep-out; since
+`f50180b` the two are separate items, and the check passes whole on r24's
+final database. Up to r20 `make own-checks` ran the exit criterion on the
 synthesized netlist under the checkout's own `build/flow`, not the run's
 build folder; since `a53c3c1` it reads the build folder's netlist. The floorplan check's
 chain item walks from the scan_in ports through up to 64 buffers (since the
