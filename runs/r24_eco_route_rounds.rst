@@ -118,7 +118,11 @@ chain check and flush pass (24 chains, 74 s), SLVT 1.0% of 93,210
 standard cells, IR estimate at 1.25 times power VDD 1.92%, ``VDD_SW``
 2.12%, VSS 1.97% (all within 3%), exit criterion passes on the synthesized
 and final netlists (bypass 1.0 beat/cycle), four-state reset passes,
-utilization 53.1% of the L. The floorplan check failed only its
+utilization 53.1% of the L. The estimate's maps of the three rails, drawn
+by ``scripts/ir_estimate`` (own solver, macros at the requirements' 3.0
+and 1.5 mW, 6, 6 and 10 bump sites as its feed points for VDD,
+``VDD_SW`` and VSS), are ``ir_vdd_r24.png``, ``ir_vdd_sw_r24.png`` and
+``ir_vss_r24.png``. The floorplan check failed only its
 ``keepouts`` row (0 cells on keep-outs, listed but passing); at
 ``f50180b`` that item at global placement is one of its own, and the
 check on r24's final database then passes whole.

@@ -216,7 +216,7 @@ records in `runs/`.
 | utilization of the L | 54% routed | open: frozen outline, 53.1% routed (r24, cells and taps 13,864 um2, macros 6,554 um2, over 38,477 um2; r22 and r20: 53.1%, r19 and r18: 52.9%, r13: 52.4%); 50.7% after global placement (`make test`) | r24 `410ab6e` and ECO at `c609d66`/`6af5c71`, r19 `6bf619e`, r13 `e907bb8` |
 | placed timing, every mode | WNS no worse than -50 ps at SS | `func`, `bypass`, `mbist` -7.0 ps (TNS -13.4 ps, hold -0.3 ps); `shift` +693 ps | r07, `5bc1fa9` |
 | congestion | routable | global-route overflow 0 in the first and second route (r11 on the same outline with the RAM row below the notch: 2,386) | r12 `a5a4d7e`, r13 `6bf68ae` |
-| static IR drop, each rail | at most 3% at 1.25 times power (2.4% at the workload's) | open: sign-off at the workload's power VDD 1.88% (passes; r20: 3.48% with the strips' bump sites on VDD_SW), VDD_SW 7.48%, VSS 4.24% (reorder RAM 2, with the locked `macro_mw` added to each macro's Liberty power); own estimate on r24's final database at 1.25 times power, macros at the requirements' 3.0 and 1.5 mW: VDD 1.92%, VDD_SW 2.12%, VSS 1.97%, all within 3% (the same on r22; r20 with the old bump sites: 3.53%, 1.83%, 1.97%) | `r24_whole` (and `r22_whole`); `scripts/ir_estimate`, r24 |
+| static IR drop, each rail | at most 3% at 1.25 times power (2.4% at the workload's) | open: sign-off at the workload's power VDD 1.88% (passes; r20: 3.48% with the strips' bump sites on VDD_SW), VDD_SW 7.48%, VSS 4.24% (reorder RAM 2, with the locked `macro_mw` added to each macro's Liberty power); own estimate on r24's final database at 1.25 times power, macros at the requirements' 3.0 and 1.5 mW: VDD 1.92%, VDD_SW 2.12%, VSS 1.97%, all within 3% (the same on r22; r20 with the old bump sites: 3.53%, 1.83%, 1.97%); maps `runs/ir_vdd_r24.png`, `runs/ir_vdd_sw_r24.png`, `runs/ir_vss_r24.png` | `r24_whole` (and `r22_whole`); `scripts/ir_estimate`, r24 |
 | scan | chains of at most 600 flops, one clock and domain each | 24 chains, 18 to 592 flops (13,380 flops); chain check passes and all 24 chains flush clean on r24's final database and netlist (flush with the 10 ps flop delay, 74 s) | `scripts/check_chains.tcl`, `scripts/chain_flush`, r24 |
 | exit criterion | always-on outputs known with the table unknown | pass on r24's final netlist (10,654 flop and 12 memory outputs under `u_table` forced to X, 322 clamps isolating) and on its synthesized netlist, bypass 1.0 beat/cycle; earlier on r22's and r20's final netlists, after the clock tree (r08) and on r10's routed netlist; `scan_out[23:18]` left out (data registers without reset end the always-on chains) | `scripts/exit_criterion`, r24 |
 | timing after the clock tree | closed at SS and FF | r20: setup -0.1 ps, hold -51.2 ps at FF with the 15 ps input guard band (`pwr_ack` into `ack_pin`, met in the global route stage), +10.1 ps at SS; r19: -0.2, +3.4, +12.3 | r20 `410ab6e`, r19 `6bf619e` |
