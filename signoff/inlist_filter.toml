@@ -24,6 +24,14 @@ sdc = ["constraints/mbist.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Power sequence and isolation clamps, seen through probes bound into the kit cells, which keep
+# their names in the netlist that the mutant check simulates
+[[extra_bench]]
+top = "power_isolation_tb"
+files = ["sim/fakeram_256x64.sv", "sim/fakeregfile_64x64.sv", "tb/power_manager_model.sv",
+         "tests/power_isolation/power_isolation_tb.sv"]
+plusargs = ["+test=sequence +seed=1", "+test=sequence +seed=2", "+test=clamps +seed=3"]
+
 # Memories, with the project's own simulation models
 [[macro]]
 name = "fakeram_256x64"

@@ -232,15 +232,22 @@ The run table and a record of each run are in [runs/](runs/).
 
 ## Verification gaps
 
-Five of sign-off's 50 mutants survive the bench. Each was rebuilt as RTL
-and run through all eleven bench runs with a per-cycle signature of every
-output port:
+Five of sign-off's 50 mutants survive the design's bench, and three
+survive both benches: with the power and isolation bench sign-off catches
+29 of 30 and 18 of 20 (the design's bench alone, which is what binds at a
+release, 90% of each). Each of the five was rebuilt as RTL and run through
+all eleven bench runs with a per-cycle signature of every output port. The
+power and isolation bench (`tests/power_isolation/`, an `[[extra_bench]]`
+of three runs) watches the table clock gate, the isolation inverters and
+the clamps through probes bound into their kit cells, since only cells,
+macros and ports keep their names in the flattened netlist that the mutant
+check simulates.
 
-| mutant | change | why the bench does not see it |
+| mutant | change | why the design's bench does not see it |
 |---|---|---|
 | 6 | bank 6's SRAM enabled on every cycle | the extra reads are never sampled, and the ports are identical on every run; no rule of the specification limits SRAM enables |
-| 12 | power-down skips three of the four reset cycles | the only effect at the ports is `pwr_req` falling 4 cycles earlier (7 instead of 11 cycles after a bypass packet); the specification gives no lower bound that a check could hold |
-| 16 | clamp of switched chain end 14 left open | in RTL the chain ends inside the table are tied to 0, so the clamp input is always 0; only a netlist with stitched chains can show it |
+| 12 | power-down skips three of the four reset cycles | the only effect at the ports is `pwr_req` falling 4 cycles earlier (7 instead of 11 cycles after a bypass packet), and the ports fix no latency. Caught by the power and isolation bench (`sequence`, `clamps`): the table clock stops 1 edge after the isolation enables rise, where the power-down table reset needs 4 |
+| 16 | clamp of switched chain end 14 left open | in RTL the chain ends inside the table are tied to 0, so the clamp input is always 0. Caught by the power and isolation bench (`clamps`): with the table off it drives every clamp input to 1 and then to 0, and `scan_out` reads `004000` |
 | 92 | `seen_low` in `u_bist_control` toggles | identical ports on every run: a BIST run cannot start while the table's done is still 1 |
 | 99 | `seen_low` inverted | done rises one core cycle later at the end of a run of about 2,600 cycles, read through the synchronized TAP |
 
