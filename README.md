@@ -212,7 +212,7 @@ records in `runs/`.
 | bypass rate | 1 beat/cycle | 1.0 beats/cycle | bench `test=bypass`, `7039352` |
 | testbench | all runs pass | 11 of 11 | whole sign-off `r24_whole` (bench 15 of 15 items), RTL of `7039352`, constraints of `ee1e9ae` |
 | coverage | 90% lines and branches | 99.2% lines, 98.4% branches (passes again in `r13_whole`) | `signoff --only coverage`, RTL of `7039352` |
-| mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 (survivors 6, 12, 16, 92, 99; the same in `r13_whole`) | `signoff --only mutants`, RTL of `7039352`, run at `b257ccb` |
+| mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 with the power and isolation bench (survivors 6, 92, 99); the design's bench alone, which binds at a release, 27 of 30, 18 of 20 (survivors 6, 12, 16, 92, 99; the same in `r13_whole` and `r24_whole`) | `signoff --only coverage,mutants`, RTL of `7039352`, run at `de7b283`; `r24_whole` |
 | protocol model | no error or deadlock | pass: 5.8, 2.5, 2.2 and 0.08 million states | `make model`, `f9fd76f` |
 | cells | about 50,000 placed | 84,839 at synthesis (70,807 switched); 83,808 standard cells after detailed placement with scan and repair, taps left out; 93,210 standard cells in r24's final database (r22: 93,228, r20: 93,206) | r05 `7039352`, r07 `5bc1fa9`, r24 |
 | SLVT share | at most 32% of cells | 1.0% of 93,210 standard cells, routed (LVT 50.6%, RVT 48.4%; r22 and r20: 1.0%) | `scripts/slvt_share`, r24 final database |
@@ -363,6 +363,7 @@ Other targets:
 | `tb/` | the self-checking testbench and the power manager model |
 | `model/` | the bit-exact reference model (Python) and the Murphi protocol models |
 | `tests/cases/` | case files that the bench reads, with their generator |
+| `tests/power_isolation/` | the power and isolation bench, an extra bench for the coverage and mutant checks |
 | `constraints/` | SDC by mode: `func`, `bypass`, `mbist`, `shift` |
 | `upf/` | power intent |
 | `flow/` | synthesis settings and the Tcl stages |
