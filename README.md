@@ -198,9 +198,10 @@ beside r20's clock tree stage (8 threads): synthesis 284 s, floorplan 28 s,
 power grid 79 s, global placement 396 s, then `signoff --early` about
 190 s. The previous landing's CI run took 2,034 s where the clean clone
 here took 1,687 s, so CI may take about a fifth longer than these figures.
-At `b5683bb`, in a clean clone with an empty HOME and only PATH, `.ci/run`
-passed in 724 s (`make test` 721 s) at the lowest priority beside r25's
-detailed route (8 threads).
+At `98e14ab` (with the power and isolation bench in the mutant check), in
+a clean clone with an empty HOME and only PATH, `.ci/run` passed in 704 s
+(`make test` 702 s, the mutant check 211 s) at the lowest priority beside
+r25's detailed route (8 threads); at `b5683bb` it took 724 s.
 
 The earlier whole sign-offs are summarized in `runs/r19_whole_signoff.txt`,
 `runs/r18_whole_signoff.txt` and `runs/r13_whole_signoff.txt`, with their
