@@ -250,7 +250,14 @@ check simulates.
 | 12 | power-down skips three of the four reset cycles | the only effect at the ports is `pwr_req` falling 4 cycles earlier (7 instead of 11 cycles after a bypass packet), and the ports fix no latency. Caught by the power and isolation bench (`sequence`, `clamps`): the table clock stops 1 edge after the isolation enables rise, where the power-down table reset needs 4 |
 | 16 | clamp of switched chain end 14 left open | in RTL the chain ends inside the table are tied to 0, so the clamp input is always 0. Caught by the power and isolation bench (`clamps`): with the table off it drives every clamp input to 1 and then to 0, and `scan_out` reads `004000` |
 | 92 | `seen_low` in `u_bist_control` toggles | identical ports on every run: a BIST run cannot start while the table's done is still 1 |
-| 99 | `seen_low` inverted | done rises one core cycle later at the end of a run of about 2,600 cycles, read through the synchronized TAP |
+| 99 | `seen_low` inverted | done rises one core cycle later at the end of a run of about 2,600 cycles, read through the synchronized TAP; the specification says only that done rises when the run ends, so no bench holds its cycle |
+
+The power and isolation bench holds the reset lengths of the power
+handshake as lower bounds, because the table reset has no name in the
+flattened netlist. An RTL-only build shows exactly 4 table-clock edges of
+reset at power-down, but 17 at power-up, where the interface
+specification's handshake section says 16 and its resets table says at
+least 16. The RTL was left as it is.
 
 The ECO's cell path stalled on r20 in its second legalization, which ran
 in OpenDP's annealing of the switched region's group for over 20 minutes;
