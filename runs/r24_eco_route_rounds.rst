@@ -131,10 +131,53 @@ r25
 ---
 
 r25 runs the committed flow at ``c48368f`` from synthesis into the build
-folder's ``flow/``, as ``make signoff`` does, to give the committed
-configuration a final database. Its stage logs from the floorplan to the
-global route equal r20's line for line once run times and memory figures
-are left out (global placement also differs in one progress line that
-only names the mode); its global route took 2,309 s (r20: 3,573 s).
+folder's ``flow/``, as ``make signoff`` does, at 8 threads. Its stage logs
+from the floorplan to the ECO repair equal r20's and r23's line for line
+once run times and memory figures are left out (global placement also
+differs in one progress line that only names the mode), and its ECO route
+took the same six rounds (622, 69, 33, 4, 4, 0 markers). The final DEF and
+netlist are byte for byte r24's, and the GDS differs only in the date
+fields of its library and cell headers (1,548 bytes, all in BGNLIB and
+BGNSTR records).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - r20 (s)
+     - r25 (s)
+   * - global placement
+     - 666
+     - 464
+   * - detailed placement
+     - 997
+     - 804
+   * - clock tree
+     - 2,186
+     - 1,503
+   * - global route
+     - 3,573
+     - 2,309
+   * - detailed route
+     - 9,306
+     - 5,480
+   * - ECO repair, ECO route
+     - 772, 3,325 (r23, after a failed attempt of 1,260)
+     - 578, 2,479
+
+The whole sign-off of the committed configuration, ``r25_whole`` (from the
+checkout at ``c8f3d1b``, with the pending rows of the checks that passed in
+``r24_whole`` removed; 42 minutes at ``-j 12``; console lines in
+``r25_whole_signoff.txt``), ends SIGNOFF OPEN: 28 checks pass, IR is open
+on its pending row with r24's figures, and frozen, antenna, rebuilt,
+levels and faults do not apply. Record passes: every one of the 23 figures
+equals r24's in ``signoff.csv``. Mutants, now with the power and isolation
+bench: 29 of 30 and 18 of 20 caught (survivors 6, 92, 99); coverage 99.2%
+of lines and 98.4% of branches.
+
+Own checks on r25's final database: ``make own-checks`` at ``c48368f``
+passed every check but the floorplan check, which failed only its old
+``keepouts`` row; the floorplan check at ``c8f3d1b`` passes whole (0 cells
+on keep-outs).
 
 .. image:: layout_r24_final.png

@@ -289,6 +289,17 @@ ones with the scan enable free for hold).
        (``VDD_SW`` 7.48%, VSS 4.24% with the locked macro power); VDD
        1.88%, 0 slew misses, DRC and LVS clean
      -
+   * - r25
+     - ``c48368f`` (the committed flow, ``build/flow``)
+     - every stage from synthesis, as ``make signoff`` runs them; whole
+       sign-off of the committed configuration ``r25_whole``
+     - as r24 (the same DEF and netlist)
+     - 0
+     - as r24
+     - as r24 (ECO route 622/69/33/4/4/0), wire 775,458 um
+     - SIGNOFF OPEN: 28 checks pass, record included; IR open (``VDD_SW``
+       7.48%, VSS 4.24% with the locked macro power)
+     -
 
 Records: :doc:`r01_first_synthesis`, :doc:`r02_first_global_placement`,
 :doc:`r03_placed_timing`, :doc:`r04_fanout_fixes`, :doc:`r05_placement_repair`,
@@ -298,4 +309,4 @@ Records: :doc:`r01_first_synthesis`, :doc:`r02_first_global_placement`,
 :doc:`r17_spread_fill` (with the trials t17 to t21), :doc:`r18_region_placement`
 (with the trial t22 and r18_whole), :doc:`r19_signoff_fixes` (with the trial t23 and
 r19_whole), :doc:`r20_slew_ir`, :doc:`r22_eco_slew_bumps` (with r21, r23 and the trial t24), :doc:`r24_eco_route_rounds`
-(with r24_whole and r25).
+(with r24_whole, r25 and r25_whole).

@@ -26,8 +26,9 @@ r24's final layout is `runs/layout_r24_final.png`, its record
 
 ## Status
 
-The design is **not signed off**. Figures below name the run and the commit
-they come from.
+The design is **not signed off**: the whole sign-off of the committed
+configuration ends SIGNOFF OPEN, with IR the one open check. Figures below
+name the run and the commit they come from.
 
 **RTL freeze.** The RTL is frozen as of commit `7039352` (the files under
 `rtl/` have not changed since), declared at `69621dd` together with the
@@ -43,45 +44,43 @@ held by an assertion bound into the RTL on every bench run
 r10's routed areas to 53.3% (`flow/scripts/floorplan.tcl`).
 
 Closed: the RTL, its specification, the protocol models, the reference
-model and the testbench pass; scan is inserted (24 chains). The whole
-sign-off on r24's final database (`signoff run`, every check, from the
-checkout at `c48368f` with a copy of `signoff/inlist_filter.toml` whose
-`[files]` point at that build; flow at `410ab6e` to the detailed route,
-ECO repair at `c609d66`, ECO route and finish at `6af5c71`, RTL and
-constraints unchanged since `ee1e9ae`; run `r24_whole`, 47 min at `-j 7`,
-console lines in `runs/r24_whole_signoff.txt`, record
-`runs/r24_eco_route_rounds.rst`) passes every item of every check but IR:
+model and the testbench pass; scan is inserted (24 chains). `make signoff`'s
+stages rebuilt `build/flow` from synthesis with the committed flow at
+`c48368f` (run r25, 8 threads), and its final DEF and netlist are byte for
+byte those of r24 (the GDS differs only in the date fields of its library
+and cell headers). The whole sign-off of the committed configuration on it
+(`signoff run signoff/inlist_filter.toml`, every check, from the checkout
+at `c8f3d1b`; run `r25_whole`, 42 min at `-j 12`, console lines in
+`runs/r25_whole_signoff.txt`, record `runs/r24_eco_route_rounds.rst`) ends
+SIGNOFF OPEN: 28 checks pass, IR is open on its pending row, and frozen,
+antenna, rebuilt, levels and faults do not apply. The passing checks are
 lock, design, bench, coverage, mutants, size, structure, equivalence, RTL
 comparison, gate-level simulation, crossings, placement, macros, grid,
 routing, power, DRC, LVS, corners, parasitics, slack, clocks, electrical,
-constraints, exceptions, SDC and goals (frozen, antenna, rebuilt, levels
-and faults do not apply). Setup passes in all four modes: +11.8 ps at SS,
-+154.1 ps at TT, +199.0 ps at FF, TNS 0; hold +2.7 ps at SS, +6.4 ps at
-TT, +4.3 ps at FF; port skew 44.1 ps against 50; clock-pin slew 39.3 ps at
-TT against 60; no slew miss (worst 303.2 ps at FF against 320). The router
-left no marker, and DRC and LVS are clean. VDD's static drop passes at
-1.88%. `runs/signoff.csv` holds that run's 23 figures (`--record`).
+constraints, exceptions, SDC, goals and record (every figure equal to
+`runs/signoff.csv`, which `r24_whole` wrote). Setup passes in all four
+modes: +11.8 ps at SS, +154.1 ps at TT, +199.0 ps at FF, TNS 0; hold +2.7
+ps at SS, +6.4 ps at TT, +4.3 ps at FF; port skew 44.1 ps against 50;
+clock-pin slew 39.3 ps at TT against 60; no slew miss (worst 303.2 ps at FF
+against 320). The router left no marker, and DRC and LVS are clean. VDD's
+static drop passes at 1.88%. Mutants with the power and isolation bench:
+29 of 30 and 18 of 20 caught. On r25's final database `make own-checks`
+at `c48368f` passed every check but the floorplan check's old `keepouts`
+row, and the floorplan check at `c8f3d1b` passes whole.
 
 Open:
 
-* ir (`r24_whole`, at the workload's power): `VDD_SW` 7.48% and VSS 4.24%
+* ir (`r25_whole`, at the workload's power): `VDD_SW` 7.48% and VSS 4.24%
   (at reorder RAM 2) against 2.4%. The locked `[power] macro_mw` adds the
   requirements' 3.0 and 1.5 mW to each macro's own Liberty power, so
   sign-off counts 5.9 and 7.1 mW per macro; that limit misstates the
   requirements and stays a pending item. The own estimate at 1.25 times
-  power, with the requirements' figures, passes every rail on r24's final
+  power, with the requirements' figures, passes every rail on r25's final
   database: VDD 1.92%, `VDD_SW` 2.12%, VSS 1.97%.
-* The committed configuration reads `build/flow`, which does not yet hold
-  a final database: r24 ran in a build folder of its own. So the checks
-  that pass in `r24_whole` stand in `signoff/pending` with that run named,
-  and each fails in `r24_whole` only on its row ("remove the row"). r25
-  rebuilds `build/flow` from synthesis with the committed flow at
-  `c48368f` (`make signoff`'s stages); its logs from the floorplan to the
-  global route equal r20's line for line, and it had reached the detailed
-  route when this README was written. Its sign-off has not been run.
 * utilization: 53.1% of the L against the 54% the outline was sized for
   (DR14); the outline was not changed, since that reruns the whole flow.
-* The exit criterion leaves out `scan_out[23:18]` (see Verification
+* The exit criterion leaves out `scan_out[23:18]`, and the global
+  placement's keep-out item misses before legalization (see Verification
   gaps).
 
 **Run r24** (`runs/r24_eco_route_rounds.rst`) routes r23's ECO again with
@@ -211,7 +210,7 @@ records in `runs/`.
 |---|---|---|---|
 | sustained throughput, uniform keys | at least 2.5 values/cycle | 2.891 at `REPLAY_ENTRIES` = 4, 3.144 at 8 | bench `test=workload`, `7039352` and `119e02a` |
 | bypass rate | 1 beat/cycle | 1.0 beats/cycle | bench `test=bypass`, `7039352` |
-| testbench | all runs pass | 11 of 11 | whole sign-off `r24_whole` (bench 15 of 15 items), RTL of `7039352`, constraints of `ee1e9ae` |
+| testbench | all runs pass | 11 of 11 | whole sign-off `r25_whole` (bench 15 of 15 items; also `r24_whole`), RTL of `7039352`, constraints of `ee1e9ae` |
 | coverage | 90% lines and branches | 99.2% lines, 98.4% branches (passes again in `r13_whole`) | `signoff --only coverage`, RTL of `7039352` |
 | mutants | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 with the power and isolation bench (survivors 6, 92, 99); the design's bench alone, which binds at a release, 27 of 30, 18 of 20 (survivors 6, 12, 16, 92, 99; the same in `r13_whole` and `r24_whole`) | `signoff --only coverage,mutants`, RTL of `7039352`, run at `de7b283`; `r24_whole` |
 | protocol model | no error or deadlock | pass: 5.8, 2.5, 2.2 and 0.08 million states | `make model`, `f9fd76f` |
@@ -220,14 +219,14 @@ records in `runs/`.
 | utilization of the L | 54% routed | open: frozen outline, 53.1% routed (r24, cells and taps 13,864 um2, macros 6,554 um2, over 38,477 um2; r22 and r20: 53.1%, r19 and r18: 52.9%, r13: 52.4%); 50.7% after global placement (`make test`) | r24 `410ab6e` and ECO at `c609d66`/`6af5c71`, r19 `6bf619e`, r13 `e907bb8` |
 | placed timing, every mode | WNS no worse than -50 ps at SS | `func`, `bypass`, `mbist` -7.0 ps (TNS -13.4 ps, hold -0.3 ps); `shift` +693 ps | r07, `5bc1fa9` |
 | congestion | routable | global-route overflow 0 in the first and second route (r11 on the same outline with the RAM row below the notch: 2,386) | r12 `a5a4d7e`, r13 `6bf68ae` |
-| static IR drop, each rail | at most 3% at 1.25 times power (2.4% at the workload's) | open: sign-off at the workload's power VDD 1.88% (passes; r20: 3.48% with the strips' bump sites on VDD_SW), VDD_SW 7.48%, VSS 4.24% (reorder RAM 2, with the locked `macro_mw` added to each macro's Liberty power); own estimate on r24's final database at 1.25 times power, macros at the requirements' 3.0 and 1.5 mW: VDD 1.92%, VDD_SW 2.12%, VSS 1.97%, all within 3% (the same on r22; r20 with the old bump sites: 3.53%, 1.83%, 1.97%); maps `runs/ir_vdd_r24.png`, `runs/ir_vdd_sw_r24.png`, `runs/ir_vss_r24.png` | `r24_whole` (and `r22_whole`); `scripts/ir_estimate`, r24 |
+| static IR drop, each rail | at most 3% at 1.25 times power (2.4% at the workload's) | open: sign-off at the workload's power (`r25_whole`, as `r24_whole`) VDD 1.88% (passes; r20: 3.48% with the strips' bump sites on VDD_SW), VDD_SW 7.48%, VSS 4.24% (reorder RAM 2, with the locked `macro_mw` added to each macro's Liberty power); own estimate on r24's final database at 1.25 times power, macros at the requirements' 3.0 and 1.5 mW: VDD 1.92%, VDD_SW 2.12%, VSS 1.97%, all within 3% (the same on r22; r20 with the old bump sites: 3.53%, 1.83%, 1.97%); maps `runs/ir_vdd_r24.png`, `runs/ir_vdd_sw_r24.png`, `runs/ir_vss_r24.png` | `r24_whole` (and `r22_whole`); `scripts/ir_estimate`, r24 |
 | scan | chains of at most 600 flops, one clock and domain each | 24 chains, 18 to 592 flops (13,380 flops); chain check passes and all 24 chains flush clean on r24's final database and netlist (flush with the 10 ps flop delay, 74 s) | `scripts/check_chains.tcl`, `scripts/chain_flush`, r24 |
 | exit criterion | always-on outputs known with the table unknown | pass on r24's final netlist (10,654 flop and 12 memory outputs under `u_table` forced to X, 322 clamps isolating) and on its synthesized netlist, bypass 1.0 beat/cycle; earlier on r22's and r20's final netlists, after the clock tree (r08) and on r10's routed netlist; `scan_out[23:18]` left out (data registers without reset end the always-on chains) | `scripts/exit_criterion`, r24 |
 | timing after the clock tree | closed at SS and FF | r20: setup -0.1 ps, hold -51.2 ps at FF with the 15 ps input guard band (`pwr_ack` into `ack_pin`, met in the global route stage), +10.1 ps at SS; r19: -0.2, +3.4, +12.3 | r20 `410ab6e`, r19 `6bf619e` |
 | timing after global route | nearly met before detailed routing | r20: setup +19.4 ps, hold -13.8 ps at FF with the 15 ps input guard band (one endpoint; hold repair at its 2% bound), +18.2 ps at SS, 0 slew misses; r19: +16.3 ps, -11.4 ps | r20 `410ab6e`, r19 `6bf619e` |
 | global-route overflow | none before detailed routing | r20: 0 after both routes and the incremental one, 944,674 um of wire, M2 to M7 at 24.8% (r19: 0, 944,733 um) | r20 `410ab6e`, r19 `6bf619e` |
-| routing, DRC, LVS | clean | closed on r24: no router marker after the detailed route (six rounds) and after the ECO's route of 68 nets (six rounds); sign-off routing, DRC and LVS pass every item (r22, r20 and r19 the same; r23: 4 markers; r18: 11) | `r24_whole`, r24 `410ab6e`, ECO at `c609d66` and `6af5c71` |
-| timing on extracted parasitics | closed in every mode at SS and FF | closed on r24: sign-off setup passes in `func`, `bypass`, `mbist` and `shift` at SS, TT and FF (+11.8 ps at SS, +154.1 at TT, +199.0 at FF, TNS 0), hold +2.7 ps at SS, +6.4 at TT, +4.3 at FF, port skew 44.1 ps against 50, clock-pin slew 39.3 ps at TT against 60; electrical: 0 slew misses (worst 303.2 ps at FF against 320) (r22: hold -2.8 ps at FF, 5 and 6 slew misses) | `r24_whole`, r24 `410ab6e`, ECO at `c609d66` and `6af5c71` |
+| routing, DRC, LVS | clean | closed on r25 and r24: no router marker after the detailed route (six rounds) and after the ECO's route of 68 nets (six rounds); sign-off routing, DRC and LVS pass every item (r22, r20 and r19 the same; r23: 4 markers; r18: 11) | `r25_whole` (committed flow at `c48368f`), `r24_whole` |
+| timing on extracted parasitics | closed in every mode at SS and FF | closed on r25 and r24: sign-off setup passes in `func`, `bypass`, `mbist` and `shift` at SS, TT and FF (+11.8 ps at SS, +154.1 at TT, +199.0 at FF, TNS 0), hold +2.7 ps at SS, +6.4 at TT, +4.3 at FF, port skew 44.1 ps against 50, clock-pin slew 39.3 ps at TT against 60; electrical: 0 slew misses (worst 303.2 ps at FF against 320) (r22: hold -2.8 ps at FF, 5 and 6 slew misses) | `r25_whole` (committed flow at `c48368f`), `r24_whole` |
 
 The run table and a record of each run are in [runs/](runs/).
 
