@@ -200,7 +200,8 @@ here took 1,687 s, so CI may take about a fifth longer than these figures.
 At `98e14ab` (with the power and isolation bench in the mutant check), in
 a clean clone with an empty HOME and only PATH, `.ci/run` passed in 704 s
 (`make test` 702 s, the mutant check 211 s) at the lowest priority beside
-r25's detailed route (8 threads); at `b5683bb` it took 724 s.
+r25's detailed route (8 threads); at `b5683bb` it took 724 s, and at
+`64880f5`, alone on the machine, 619 s.
 
 The earlier whole sign-offs are summarized in `runs/r19_whole_signoff.txt`,
 `runs/r18_whole_signoff.txt` and `runs/r13_whole_signoff.txt`, with their
