@@ -6,6 +6,7 @@
     "rtl/clock_gate.sv",
     "rtl/iso_and.sv",
     "rtl/iso_or.sv",
+    "rtl/scan_gate.sv",
     "rtl/row_compactor.sv",
     "rtl/h3_hash.sv",
     "rtl/bank_sram.sv",

@@ -40,8 +40,20 @@ module inlist_filter #(
   // Lane credits, equal to the lane queue depth that table_domain takes by default
   localparam int LANE_QUEUE_DEPTH = 8;
 
-  // Tie the always-on chain ends, which scan stitching in layout connects to the last flops
-  assign scan_out[23:18] = '0;
+  // Gate the always-on chain ends with scan_mode, so that scan_out[23:18] is 0 outside scan mode:
+  // those chains end on registers without reset. Scan stitching in layout connects each chain's
+  // last flop to its gate's data input, which the RTL ties to 0.
+  logic [5:0] always_on_scan_ends;
+
+  assign always_on_scan_ends = '0;
+
+  scan_gate #(
+    .WIDTH(6)
+  ) u_scan_gate (
+    .data_in  (always_on_scan_ends),
+    .scan_mode(scan_mode),
+    .data_out (scan_out[23:18])
+  );
 
   // Synchronize the reset
   logic core_rst;

@@ -6,9 +6,12 @@ cells = 100000                  # twice the planned 50,000 placed cells
 [limits]
 ir_drop_pct = 2.4               # 3% at 1.25 times the workload power, since static drop is linear in current
 
+# Added to each macro's own Liberty power. The kit's fakeram_256x64 gives 2.9 mW at 1 GHz on the
+# workload, so 0.1 mW more makes the 3.0 mW of a set bank reading every cycle. The kit's
+# fakeregfile_64x64 already gives 5.6 mW (1.345 pJ on each edge of both clocks), above the 1.5 mW
+# of a reorder buffer, and nothing can be taken off it, so it is counted as Liberty states it.
 [power]
-macro_mw.fakeram_256x64 = 3.0   # every set bank reading each cycle
-macro_mw.fakeregfile_64x64 = 1.5
+macro_mw.fakeram_256x64 = 0.1
 
 [routing]
 top_layer = "M7"
@@ -83,3 +86,9 @@ load_ff = 8.0
 [[goal]]
 figure = "bench_values_per_cycle"
 min = 2.5
+
+# Outline fixed for 54% utilization of the L by the routed design (20,418 um2 of cells, taps and
+# macros), with the L taking 85% of its bounding box
+[[goal]]
+figure = "die_area_um2"
+max = 44600

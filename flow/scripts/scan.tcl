@@ -320,7 +320,9 @@ proc scan_wire {entry order exit} {
   return [expr {$wire + [scan_distance $previous $exit]}]
 }
 
-# Where chain K ends: the A pin of its isolation clamp (chains of the switched domain) or its scan_out port
+# Where chain K ends: the A pin of its isolation clamp in u_iso_scan (chains of the switched
+# domain) or of its scan_mode gate in u_scan_gate (always-on chains, from the first one of the plan's
+# always-on groups), which drives scan_out[K]
 proc scan_chain_end {block chain} {
   set port [scan_port $block scan_out $chain]
   if {$port eq "NULL"} {
@@ -328,19 +330,36 @@ proc scan_chain_end {block chain} {
   }
   set domain [lindex [scan_plan_group $chain] 0]
   if {$domain eq "AON"} {
-    return [list port $port]
+    set name "u_scan_gate/g_gate\[[expr {$chain - [scan_first_chain AON]}]\].u_gate"
+    set why "always-on chains end on the scan_mode gates of u_scan_gate"
+  } else {
+    set name "u_iso_scan/g_clamp\[$chain\].u_clamp"
+    set why "chains of the switched domain end on the clamps of u_iso_scan, which the RTL has from commit 7039352"
   }
-  set clamp [$block findInst "u_iso_scan/g_clamp\\\[$chain\\\].u_clamp"]
-  if {$clamp eq "NULL"} {
-    error "scan_stitch: no isolation clamp u_iso_scan/g_clamp\[$chain\].u_clamp for scan_out\[$chain\];\
-      chains of the switched domain end on the clamps of u_iso_scan, which the RTL has from commit 7039352"
+  set gate [$block findInst [string map {[ \\[ ] \\]} $name]]
+  if {$gate eq "NULL"} {
+    error "scan_stitch: no cell $name for scan_out\[$chain\]; $why"
   }
-  set output [$clamp findITerm Y]
+  set output [$gate findITerm Y]
   set reached [expr {[$output getNet] eq "NULL" ? "" : [scan_reached_ports [$output getNet]]}]
   if {"scan_out\[$chain\]" ni $reached} {
-    error "scan_stitch: u_iso_scan/g_clamp\[$chain\].u_clamp does not drive scan_out\[$chain\] (it reaches: $reached)"
+    error "scan_stitch: $name does not drive scan_out\[$chain\] (it reaches: $reached)"
   }
-  return [list clamp [$clamp findITerm A]]
+  return [list clamp [$gate findITerm A]]
+}
+
+# First chain number of a domain in the plan
+proc scan_first_chain {domain} {
+  set first ""
+  foreach group $::scan_plan {
+    if {[lindex $group 0] eq $domain && ($first eq "" || [lindex $group 2] < $first)} {
+      set first [lindex $group 2]
+    }
+  }
+  if {$first eq ""} {
+    error "scan: the plan has no chain of domain $domain"
+  }
+  return $first
 }
 
 # Plan group of a chain number: {DOMAIN CLOCK}
@@ -590,7 +609,7 @@ proc scan_stitch {block} {
       lassign $ends($chain) kind object
       set tie [$object getNet]
       if {$tie ne "NULL" && ![scan_tied $tie]} {
-        error "scan_stitch: [expr {$kind eq "clamp" ? "A of u_iso_scan/g_clamp\[$chain\].u_clamp" : "scan_out\[$chain\]"}] is driven, not tied"
+        error "scan_stitch: [expr {$kind eq "clamp" ? "A of [[$object getInst] getName]" : "scan_out\[$chain\]"}] is driven, not tied"
       }
       $object connect [scan_end_buffer $block $chain $net $flop]
       if {$tie ne "NULL"} {

@@ -4,3 +4,4 @@
 setattr -set keep 1 {clock_gate*/t:ICGx1_ASAP7_75t_R}
 setattr -set keep 1 {iso_and*/t:AND2x2_ASAP7_75t_R} {iso_and*/t:INVx1_ASAP7_75t_R}
 setattr -set keep 1 {iso_or*/t:OR2x2_ASAP7_75t_R}
+setattr -set keep 1 {scan_gate*/t:AND2x2_ASAP7_75t_R}
