@@ -9,7 +9,11 @@ PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/inlist_filter.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: test test-steps test-model bench bench-ci held-data mutants model signoff own-checks clean
+# Read the flow's stages first, so that the targets below see the names of their databases
+.DEFAULT_GOAL := test
+include flow/flow.mk
+
+.PHONY: test test-steps test-model bench bench-ci held-data mutants model signoff own-checks pin-table chain-order clean
 
 # Run the checks that CI runs on every landing. The bench checks and the flow up to global
 # placement run side by side, as do the four checks of the placed design: one after the other
@@ -76,7 +80,15 @@ own-checks: $(FINAL_DB)
 model:
 	$(MAKE) -C model/murphi
 
-include flow/flow.mk
+# Write the pin table of the integration notes from the final database
+pin-table: $(FINAL_DB)
+	@echo "== pin table"
+	PIN_DB=$(FINAL_DB) $(OPENROAD_RUN) scripts/pin_table.tcl
+
+# Write the scan chain order of the final database for the chip's tester
+chain-order: $(FINAL_DB)
+	@echo "== scan chain order"
+	CHAIN_DB=$(FINAL_DB) $(OPENROAD_RUN) scripts/chain_order.tcl
 
 clean:
 	rm -rf build/flow build/signoff
