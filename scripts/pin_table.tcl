@@ -144,7 +144,9 @@ puts $handle "   * - L-shaped outline"
 puts $handle "     - [grouped [expr {$area - $notch_area}]] um2"
 puts $handle ""
 
-# Signal pins by edge
+# Signal pins by edge, after a marker at which the notes can split the file
+puts $handle ".. signal pins by edge"
+puts $handle ""
 set empty {}
 foreach edge $edges {
   lassign $edge key title axis

@@ -1,0 +1,430 @@
+Integration notes
+=================
+
+``inlist_filter`` is handed to the chip as one flat hard block, one in each
+of the 16 column-scan engines. Its outline is an L whose upper-right notch
+holds the page decoder, and it takes two supplies from its own bumps: the
+always-on ``VDD`` and ``VDD_SW``, which the chip power manager switches for
+the set table. This page tells you how to place, supply, clock, constrain
+and test the block in the chip's top.
+
+Figures of the layout, timing and IR drop come from run r25, the run of
+record until the next whole run replaces it. Each such figure names r25 in
+its table's title or beside it, so that you can find and renew them
+together. The tables of the outline and the pins are generated from the
+final database and need no renewal by hand.
+
+Hand-off views
+--------------
+
+``make views`` builds the views from the final database into
+``build/views/``. The abstract and the timing models are committed in
+``views/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - file
+     - contents
+   * - ``build/views/inlist_filter.gds``
+     - routed layout, in which the 12 memories are empty cells named by
+       their masters (the kit's memories have no layout)
+   * - ``build/views/inlist_filter.v``
+     - netlist of the final database
+   * - ``build/views/inlist_filter.pg.v``
+     - the same netlist with the supply ports ``VDD``, ``VDD_SW`` and
+       ``VSS`` connected to every cell and macro
+   * - ``build/views/inlist_filter.spef``
+     - parasitics of the routed design
+   * - ``build/views/inlist_filter_func.sdc``, ``_bypass.sdc``,
+       ``_mbist.sdc``, ``_shift.sdc``
+     - constraints of the four modes
+   * - ``build/views/inlist_filter.upf``
+     - power intent with the domains, supply states and isolation
+   * - ``build/views/ir_vdd.png``, ``ir_vdd_sw.png``, ``ir_vss.png``
+     - static IR drop maps of the three rails
+   * - ``build/views/inlist_filter_chains.txt``
+     - scan chain order (``make chain-order``)
+   * - ``views/inlist_filter.lef``
+     - abstract of the L-shaped outline, its pins and obstructions
+   * - ``views/inlist_filter_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - timing models at the three corners
+
+Outline and placement
+---------------------
+
+The block's origin is the lower-left corner of its bounding box. Place the
+block in orientation R0 only, with its origin on a point of the chip's 50 um
+bump grid. The power grid, its bump sites and the IR analysis are laid out
+from that origin, and the notch must face the page decoder.
+
+The notch takes the die's upper-right corner, a third of the width and 40%
+of the height. The block's DEF gives the bounding box as the die, with a
+placement blockage over the notch and a routing obstruction on every routing
+layer that starts 0.1 um inside the notch's edges. The LEF describes the L
+itself. The M8 and M9 straps stop 0.5 um short of the notch, and in r25's
+GDS no shape of the block reaches more than 0.06 um into it (wires on M2
+and M3 at the obstruction's edge), so the page decoder and the top may use
+every layer there. r25's GDS also carries the placement blockages on layer
+31/0, one of them over the whole notch. That layer is not in the kit's
+layer map, so leave it out when you merge.
+
+Place the page decoder in the notch, abutting its two inner edges. The
+ingress pins stand on those edges (lanes 0 and 1 and the stream controls on
+the left edge, lanes 2 and 3 on the bottom edge), so the decoder's egress
+pins should face them. The ingress budget assumes this abutment and a load
+of 4 fF on ``s_axis_tready``.
+
+.. include:: pin_table.rst
+   :end-before: .. signal pins by edge
+
+Pins
+----
+
+Signals route inside the block on M1 to M7, and M8 and M9 carry its power
+grid, so route nothing of the top across the L. Every signal pin sits on a
+routing track at the outline: M4 on vertical edges, M5 on horizontal ones.
+The tables below give each edge's pins, and buses as ranges in bit order
+with their first and last positions. The LEF holds every pin's exact shape.
+``make pin-table`` writes these tables and the outline's again from the
+final database (``scripts/pin_table.tcl``).
+
+The egress pins sit on the bottom edge around the egress pocket. The TAP,
+power handshake, clock and reset pins sit on the left edge at the left
+pocket, with the scan pins above them. What each port does is given in the
+interface specification, section Ports.
+
+.. include:: pin_table.rst
+   :start-after: .. signal pins by edge
+
+Power
+-----
+
+``VDD`` supplies the always-on domain ``PD_AON`` (ingress, egress, bypass,
+configuration decoder, power sequencer, TAP register and the isolation
+clamps). ``VDD_SW`` supplies ``PD_TABLE``, the switched table with all 12
+memories. Both are nominally 0.70 V and share ``VSS``. The block contains
+no power switch. The chip power manager switches ``VDD_SW`` outside the
+block and answers the block's requests on ``pwr_req`` and ``pwr_ack``.
+
+Every M9 strap of the three nets is a supply pin (see the supply pins under
+Pins). The block was designed and analysed for bumps on a 50 um grid from
+its origin, each feeding the M9 straps of its net under its 16 um pad. Put a
+bump of the named net at every site below, or the IR figures of this page do
+not hold.
+
+.. list-table:: Bump sites of the r25 outline (x, y in um from the block origin)
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - net
+     - sites
+     - feeds
+   * - ``VDD``
+     - (0, 50), (250, 0), (200, 100)
+     - the left, egress and ingress pockets: TAP register, sequencer and
+       reset synchronizer; egress and bypass merge; ingress and
+       configuration decoder
+   * - ``VDD``
+     - (50, 0), (150, 0), (250, 100)
+     - the always-on strips along the bottom edge and along the notch's
+       bottom edge
+   * - ``VDD_SW``
+     - (0, 150), (50, 100), (100, 50), (100, 150), (150, 100), (200, 50)
+     - the switched region: lanes, replay queues, arbiters, loader, BIST and
+       the 12 memories
+   * - ``VSS``
+     - (0, 0), (0, 100), (50, 50), (50, 150), (100, 0), (100, 100),
+       (150, 50), (150, 150), (200, 0), (250, 50)
+     - both domains
+
+Power-manager handshake
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``pwr_req`` and ``pwr_ack`` form a four-phase handshake. To power up, the
+block raises ``pwr_req``, and you raise ``pwr_ack`` once ``VDD_SW`` is up.
+To power down, the block isolates and resets the table, stops its clock and
+lowers ``pwr_req``, and you lower ``pwr_ack`` once ``VDD_SW`` is off. The
+power manager may take any time to answer. The interface specification,
+section Power handshake, gives the block's steps and their cycle counts.
+
+Both signals belong to ``core_clk``. ``pwr_req`` leaves a register, and
+``pwr_ack`` is captured by one register at its pin with no synchronizer, so
+the power manager must drive it from ``core_clk`` as well. Each way has
+550 ps outside the block.
+
+A fall of ``pwr_ack`` that the block did not request is a power fault. The
+block then isolates the table at once, resets it, lowers ``pwr_req`` and
+reaches the off state alone. Rows inside the table are lost and reported in
+one status beat, and the list becomes invalid. While ``scan_mode`` is 1,
+``pwr_req`` is held at 1, so the power manager must keep ``VDD_SW`` on
+during scan test.
+
+The isolation clamps are plain AND and OR cells inside the block's always-on
+area, and every output port is driven from the always-on domain. The top
+needs no isolation of its own for the block. The off value of each clamped
+signal is listed in the interface specification, section Isolation.
+
+Clocks and port timing
+----------------------
+
+``core_clk`` runs at 1.0 GHz and ``tck`` at 50 MHz, asynchronous to each
+other. In scan shift both run at 100 MHz. Each has one tree inside the block,
+and the table branch of ``core_clk`` passes an always-on clock gate.
+
+.. list-table:: Clock insertion and skew at the flip-flops, sign-off of r25
+   :header-rows: 1
+   :widths: 10 30 14 24 22
+
+   * - corner
+     - ``core_clk`` insertion, min / mean / max (ps)
+     - ``core_clk`` skew (ps)
+     - ``core_clk`` skew at port registers (ps, at most 50)
+     - ``tck`` insertion mean, skew (ps)
+   * - SS
+     - 472 / 515 / 557
+     - 85
+     - 34.3
+     - 53, 3.0
+   * - TT
+     - 353 / 391 / 433
+     - 80
+     - 41.6
+     - 39, 1.6
+   * - FF
+     - 282 / 323 / 367
+     - 85
+     - 44.1
+     - 30, 1.2
+
+The insertion delay counts from the clock pin to the 13,365 flip-flops of
+``core_clk`` and the 21 of ``tck``. The memories' clock pins take an earlier
+tap of the tree and are left out.
+
+Every port budget counts from the mean clock arrival at the block's port
+registers, so balance the top's clock at the block's pin against the
+neighbour's flops by that mean insertion. The timing models include it in
+their arcs. The minimum delay of every budget is 0. Every input is timed
+with a ``BUFx4_ASAP7_75t_R`` driver, and every output with 8 fF of load.
+
+.. list-table:: Port budgets outside the block
+   :header-rows: 1
+   :widths: 24 40 18 18
+
+   * - interface
+     - ports
+     - clock
+     - budget
+   * - ingress
+     - ``s_axis_*``, in and out
+     - ``core_clk``
+     - 350 ps
+   * - egress
+     - ``m_axis_*``, in and out
+     - ``core_clk``
+     - 450 ps
+   * - power handshake
+     - ``pwr_req``, ``pwr_ack``
+     - ``core_clk``
+     - 550 ps
+   * - TAP segment
+     - ``tap_*``
+     - ``tck``
+     - 8 ns
+   * - scan
+     - ``scan_*``
+     - both
+     - 35% of the period
+   * - every port in ``shift``
+     -
+     - both at 10 ns
+     - 3.5 ns
+
+``core_rst_n`` has no port budget. It is bounded to 1 ns into its
+synchronizer.
+
+.. list-table:: Corners of the timing views
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - corner
+     - supply
+     - temperature
+   * - SS
+     - 0.63 V
+     - 100 C
+   * - TT
+     - 0.70 V
+     - 25 C
+   * - FF
+     - 0.77 V
+     - 0 C
+
+Sign-off times every mode at all three corners with 5% on-chip variation,
+and reads power, IR drop and clock-pin slew at TT. One set of RC rules
+serves every corner, so one SPEF serves them all. The memories have a
+typical view only, used at every corner with 10% of derate in place of 5%.
+
+.. list-table:: Worst slack at sign-off of r25, every mode
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - corner
+     - setup (ps)
+     - hold (ps)
+   * - SS
+     - +11.8
+     - +2.7
+   * - TT
+     - +154.1
+     - +6.4
+   * - FF
+     - +199.0
+     - +4.3
+
+IR drop
+-------
+
+The figures below are static drops inside the block, from ideal supplies at
+the bump sites. The drop of the top's own path to those bumps (package,
+bumps and the chip grid) adds to them, so the chip shares out its budget of
+3% at 1.25 times the workload's power between its own path and the block.
+On the estimate below the block leaves you about 0.9% of ``VDD_SW``.
+
+.. list-table:: Static IR drop of r25
+   :header-rows: 1
+   :widths: 12 30 30 28
+
+   * - rail
+     - sign-off at the workload's power (at most 2.4%)
+     - estimate at 1.25 times the power (at most 3%)
+     - worst point
+   * - ``VDD``
+     - 1.88%
+     - 1.92%
+     - a clock buffer at the top of the notch's left strip, (179.8, 160.7)
+       in both
+   * - ``VDD_SW``
+     - 7.48%, open
+     - 2.12%
+     - reorder buffer 2 at (130.4, 23.7) at sign-off, the lower left corner
+       (8.5, 20.8) in the estimate
+   * - ``VSS``
+     - 4.24%, open
+     - 1.97%
+     - reorder buffer 2 at sign-off, a memory clock buffer at (173.1, 84.8)
+       in the estimate
+
+Sign-off counts the memories' Liberty power plus a locked figure per macro.
+r25 ran under a lock that added 3.0 mW to each set bank and 1.5 mW to each
+reorder buffer, so it counted 5.9 and 7.1 mW where the requirements count
+3.0 and 1.5 mW, and ``VDD_SW`` and ``VSS`` stay open. The lock now adds
+0.1 mW to a set bank and nothing to a reorder buffer, and the next sign-off
+reads the drop with those figures. The estimate (``make ir-estimate``) uses
+the requirements' macro figures and Liberty at TT with 0.2 transitions a
+cycle. Sign-off's total power on the workload is 126.8 mW at TT (r25).
+
+Test access
+-----------
+
+TAP segment
+~~~~~~~~~~~
+
+The block holds one 16-bit test-data register for the chip's IEEE 1149.1 TAP.
+Decode an instruction of your TAP to it and drive ``tap_sel`` while it is
+selected, with ``tap_capture``, ``tap_shift`` and ``tap_update`` from the TAP
+controller's states and ``tap_reset`` in Test-Logic-Reset. The register
+shifts toward bit 0, takes ``tap_tdi`` into bit 15 and drives ``tap_tdo``
+from bit 0. Capture and shift act on the rising edge of ``tck`` and update on
+the falling edge. ``tap_tdo`` changes after the rising edge, so retime it to
+the falling edge in the TAP's output stage, as the standard requires for TDO.
+All TAP ports have 8 ns outside the block.
+
+To run memory BIST, shift a 1 into bit 0 and pass Update-DR. Then capture
+and read until bit 0 (done) is 1, and read the fail flags of the 12 memories
+in the same capture. A run takes about 2,600 ``core_clk`` cycles. It powers
+the table up if it is off, and the loaded list is invalid afterwards. The
+field of every bit and the rules of the start bit are in the interface
+specification, sections Test-data register and Memory BIST.
+
+Scan chains
+~~~~~~~~~~~
+
+The block has 24 scan chains, each within one clock and one power domain,
+stitched by location in the layout. ``scan_in[n]`` and ``scan_out[n]`` are
+the ends of chain *n*.
+
+.. list-table:: Scan chains of r25
+   :header-rows: 1
+   :widths: 16 16 16 52
+
+   * - chains
+     - domain
+     - clock
+     - flops per chain
+   * - 0 to 17
+     - ``PD_TABLE``
+     - ``core_clk``
+     - 592 (0 to 12), 591 (13 to 17)
+   * - 18 to 22
+     - ``PD_AON``
+     - ``core_clk``
+     - 543 (18), 542 (19 to 22)
+   * - 23
+     - ``PD_AON``
+     - ``tck``
+     - 18
+
+That is 13,380 flops in all. Both clocks shift at 100 MHz. Hold ``scan_mode``
+at 1 for the whole test, and ``scan_en`` at 1 to shift and at 0 to capture.
+``scan_mode`` enables every clock gate, holds the isolation enables inactive
+and holds ``pwr_req`` at 1. Each flop's ``QN`` drives the next flop's scan
+input, so a bit is inverted at every flop. The chain order file
+``build/views/inlist_filter_chains.txt`` lists each chain's flops from
+``scan_in`` to ``scan_out`` with that parity (``make chain-order``).
+
+The ends of chains 0 to 17 pass isolation clamps with off value 0. The ends
+of chains 18 to 23 pass AND gates on ``scan_mode`` in the committed RTL, so
+they read 0 outside scan mode. r25's database predates those gates, and
+there ``scan_out[23:18]`` show the last flops of their chains outside scan
+mode.
+
+Resets
+------
+
+``core_rst_n`` is active low and asynchronous at the pin. Hold it low for at
+least 8 ``core_clk`` cycles. It is synchronized inside and resets the
+always-on core-clock logic, which in turn powers the table down and resets
+it. ``tap_reset`` is synchronous to ``tck`` and resets the test-data
+register alone. Hold it high for at least 2 ``tck`` cycles. The two resets
+need no order between them. What each reset clears, and when the ports
+respond, is given in the interface specification, section Resets.
+
+Estimates and open items
+------------------------
+
+Some figures rest on models that the kit gives only in part, and are
+estimates:
+
+* Timing of every path through a memory, since the memories have a typical
+  view only.
+* Power and IR drop, since the memories' power is their Liberty figure plus
+  the locked figure per macro, and the activity comes from a run without
+  cell delays.
+
+The block is not signed off. Its open items stand in ``signoff/pending``:
+
+* IR drop of ``VDD_SW`` and ``VSS`` at sign-off, with r25's macro power
+  (table above).
+* Utilization of 53.1% of the L against the 54% the outline was sized for.
+* At global placement 99 cells still overlap the notch or a macro halo, which
+  detailed placement clears.
+* The four-state run with the table unknown has left out
+  ``scan_out[23:18]`` until the gates of the committed RTL reach a final
+  netlist.
+
+The specification's goal for the die is at most 44,600 um2, and r25's
+bounding box is 45,288 um2. The next run shrinks the outline, so the outline,
+the pins and possibly the bump sites change with it. Take the pin tables and
+the LEF of that run, not those of r25.
