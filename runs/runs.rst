@@ -310,3 +310,6 @@ Records: :doc:`r01_first_synthesis`, :doc:`r02_first_global_placement`,
 (with the trial t22 and r18_whole), :doc:`r19_signoff_fixes` (with the trial t23 and
 r19_whole), :doc:`r20_slew_ir`, :doc:`r22_eco_slew_bumps` (with r21, r23 and the trial t24), :doc:`r24_eco_route_rounds`
 (with r24_whole, r25 and r25_whole).
+
+:doc:`history` keeps the course of the runs from the RTL freeze to r25 as
+the README told it, with the table of targets as it stood at r25.

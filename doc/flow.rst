@@ -1,0 +1,64 @@
+Running the flow
+================
+
+The flow builds ``inlist_filter`` from its RTL to the final database with
+OpenROAD-flow-scripts for synthesis and the project's own Tcl stages after
+it. Each stage saves a database under ``build/flow/``, and make reruns a
+stage only when the content of its inputs changes. This page tells you what
+each make target runs. The README gives the tools you need.
+
+The test command is ``make test``. It runs the reference model's tests,
+``signoff run signoff/inlist_filter.toml --only lock,design,bench,mutants``,
+the held-data assertion on every bench run (``scripts/held_data_check``),
+the flow through global placement (synthesis, floorplan with the scan flop
+swap, power grid, global placement with the chain stitch, here by wire
+length alone) with its checks (unconstrained endpoints, constraints that
+match nothing, illegal macros, unconnected supplies), ``signoff run --early``
+on the placed database, the floorplan check and the scan chain check. The
+steps run side by side as make jobs (``TEST_JOBS``, 4), so their lines
+interleave; each flow stage's whole log is in ``build/flow/logs/``. ``.ci/run``
+installs what it needs, starts from an empty ``build/`` and calls ``make test``.
+
+The other targets are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - does
+   * - ``make bench``
+     - the testbench under ``signoff``
+   * - ``make model``
+     - the Murphi protocol models (outside CI)
+   * - ``make synth``, ``floorplan``, ``pdn``, ``global-place``, ``place``
+     - the flow stages, each saving a database under ``build/flow/`` (or the folder given as ``FLOW_BUILD=DIR`` on make's command line; the sign-off configuration reads ``build/flow/``) and rerun only when the content of its inputs changes
+   * - ``make cts``, ``global-route``, ``detail-route``, ``eco``, ``finish``
+     - the back-end stages (``BACKEND_THREADS``, 8 by default, as in the runs of record, whose results follow the thread count; the detailed route and the ECO's route peak at about 37 GB), each saving a database; ``global-route`` runs the first route and then the repair and second route; ``eco`` swaps threshold flavours on the paths under a 10 ps setup or 5 ps hold margin (``eco.tcl``; the flavours share their layout, so no wire changes) and keeps the routed wires; with ``ECO_CELLS=1`` (the default, as in the runs of record) it also repairs with added and resized cells where misses remain (slew within 10% of the limit on the extraction, setup, hold at 0 ps margin over the input guard band, each repair only for its own kind of miss) and routes the design again (``eco_route.tcl``, about an hour at 8 threads; up to 21 router rounds; rerun up to five times, with the net of each pin that the router found without an access point unrouted, the pins of ``flow/eco_no_access.txt`` from the start), then swaps flavours for hold once more on the new extraction
+   * - ``make signoff``
+     - every stage to GDS, then ``signoff run signoff/inlist_filter.toml`` and the project's own checks on the final database
+   * - ``make views``
+     - the hand-off views of the final database into ``build/views/`` (see the integration notes)
+   * - ``make pin-table``
+     - the outline and pin tables of the integration notes (``doc/pin_table.rst``) from the final database
+   * - ``make chain-order``
+     - the scan chain order of the final database (``build/views/inlist_filter_chains.txt``)
+   * - ``make flow-timing``
+     - slack of every mode at the slow corner on the placed design
+   * - ``make ir-estimate``
+     - IR estimate of the three supply nets from the bumps, with maps
+   * - ``make congestion``
+     - global route of the placed design, with the congestion picture
+   * - ``make placement-picture``
+     - the placement picture, cells coloured by unit and domain
+   * - ``make chain-check``
+     - the scan chain check on the placed database
+   * - ``scripts/held_data_check``
+     - every bench run with the held-data assertion on the hash matrices and ``c0`` bound into the RTL (``--bound N`` to see it fail)
+   * - ``scripts/chain_flush DB``
+     - shifts a pattern through every chain of a database's netlist
+   * - ``scripts/exit_criterion``
+     - four-state netlist run with the table unknown and isolation on
+   * - ``scripts/slvt_share``
+     - SLVT share of the standard cells
+   * - ``scripts/four_state_reset.sh``
+     - four-state Icarus run: no control output unknown after the resets
