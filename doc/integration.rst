@@ -204,9 +204,9 @@ tap of the tree and are left out.
 
 Every port budget counts from the mean clock arrival at the block's port
 registers, so balance the top's clock at the block's pin against the
-neighbour's flops by that mean insertion. The timing models include it in
-their arcs. The minimum delay of every budget is 0. Every input is timed
-with a ``BUFx4_ASAP7_75t_R`` driver, and every output with 8 fF of load.
+neighbour's flops by that mean insertion. The minimum delay of every budget
+is 0. Every input is timed with a ``BUFx4_ASAP7_75t_R`` driver, and every
+output but ``s_axis_tready`` with 8 fF of load.
 
 .. list-table:: Port budgets outside the block
    :header-rows: 1

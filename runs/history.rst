@@ -3,8 +3,8 @@ Project history
 
 This page keeps the course of ``inlist_filter`` from the RTL freeze to run
 r25, as the README told it run by run. The run table and the record of each
-run are in :doc:`runs`. What the checks leave out is listed in the
-verification gaps (``doc/verification_gaps.rst``).
+run are in :doc:`runs`. What the checks leave out is listed in
+:doc:`../doc/verification_gaps`.
 
 RTL freeze and outline
 ----------------------
@@ -19,7 +19,7 @@ lanes' bank selects, called for no RTL change: the matrices and ``c0``
 change only while a load runs and lookups never run then, so those paths
 are timed over two cycles as held data (``constraints/held_data.sdc``),
 held by an assertion bound into the RTL on every bench run
-(``scripts/held_data_check``, see Verification gaps). The outline is
+(``scripts/held_data_check``, see :doc:`../doc/verification_gaps`). The outline is
 270.54 x 167.40 um (45,288 um2 bounding box, L of 38,477 um2), sized from
 r10's routed areas to 53.3% (``flow/scripts/floorplan.tcl``).
 
@@ -192,8 +192,8 @@ Open:
 * utilization: 53.1% of the L against the 54% the outline was sized for
   (DR14); the outline was not changed, since that reruns the whole flow.
 * The exit criterion leaves out ``scan_out[23:18]``, and the global
-  placement's keep-out item misses before legalization (see Verification
-  gaps).
+  placement's keep-out item misses before legalization (see
+  :doc:`../doc/verification_gaps`).
 
 Run time of make test
 ---------------------

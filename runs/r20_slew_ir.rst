@@ -170,8 +170,8 @@ the routing part's own reports), finish 81 s.
 
 .. image:: placement_r20.png
 
-r20's detailed placement (``scripts/placement_png.py``), coloured as in the
-README.
+r20's detailed placement (``scripts/placement_png.py``), coloured as
+:doc:`history` describes under Placement picture of r20.
 
 .. image:: route_usage_r20.png
 
