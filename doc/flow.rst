@@ -7,19 +7,56 @@ it. Each stage saves a database under ``build/flow/``, and make reruns a
 stage only when the content of its inputs changes. This page tells you what
 each make target runs. The README gives the tools you need.
 
-The test command is ``make test``. It runs the reference model's tests,
-``signoff run signoff/inlist_filter.toml --only lock,design,bench,mutants``,
-the held-data assertion on every bench run (``scripts/held_data_check``),
-the flow through global placement (synthesis, floorplan with the scan flop
-swap, power grid, global placement with the chain stitch, here by wire
-length alone) with its checks (unconstrained endpoints, constraints that
-match nothing, illegal macros, unconnected supplies), ``signoff run --early``
-on the placed database, the floorplan check and the scan chain check. The
-steps run side by side as make jobs (``TEST_JOBS``, 4), so their lines
-interleave; each flow stage's whole log is in ``build/flow/logs/``. ``.ci/run``
-installs what it needs, starts from an empty ``build/`` and calls ``make test``.
+Test
+----
 
-The other targets are these:
+``make test`` runs what CI runs on every landing. It runs the reference
+model's tests, ``signoff run signoff/inlist_filter.toml --only
+lock,design,bench,mutants``, the held-data assertion on every bench run
+(``scripts/held_data_check``), and the flow through global placement
+(synthesis, floorplan with the scan flop swap, power grid, global placement
+with the chain stitch, here by wire length alone). The flow's checks fail on
+an unconstrained endpoint, a constraint that matches nothing, an illegal
+macro or an unconnected supply. Then ``signoff run --early``, the floorplan
+check and the scan chain check read the placed database. The steps run side
+by side as make jobs (``TEST_JOBS``, 4), so their lines interleave, and each
+flow stage keeps its whole log in ``build/flow/logs/``. ``.ci/run`` installs
+what it needs, starts from an empty ``build/`` and calls ``make test``.
+
+Stages
+------
+
+``make synth``, ``floorplan``, ``pdn``, ``global-place`` and ``place`` run the
+stages through detailed placement. Each saves a database under
+``build/flow/``, or under the folder given as ``FLOW_BUILD=DIR`` on make's
+command line (the sign-off configuration reads ``build/flow/``).
+
+``make cts``, ``global-route``, ``detail-route``, ``eco`` and ``finish`` run
+the back end, each saving a database. They run at ``BACKEND_THREADS``
+threads, 8 by default as in the runs of record, because the router's and the
+repairs' results follow the thread count. The detailed route and the ECO's
+route peak at about 37 GB. ``global-route`` runs the first route, then the
+repair and the second route.
+
+``make eco`` swaps threshold flavours on the paths under a 10 ps setup or
+5 ps hold margin (``eco.tcl``) and keeps the routed wires, since the flavours
+share their layout. With ``ECO_CELLS=1``, the default as in the runs of
+record, it also repairs with added and resized cells where misses remain,
+each repair only for its own kind of miss (slew within 10% of the limit on
+the extraction, setup, and hold at 0 ps margin over the input guard band).
+It then routes the design again (``eco_route.tcl``, about an hour at 8
+threads, up to 21 router rounds). The route is rerun up to five times, and
+each rerun leaves unrouted the net of every pin that the router found
+without an access point. The pins of ``flow/eco_no_access.txt`` are left
+unrouted from the start. Last, the ECO swaps flavours for hold once more on
+the new extraction.
+
+``make signoff`` runs every stage to GDS, then ``signoff run
+signoff/inlist_filter.toml`` and the project's own checks on the final
+database.
+
+Other targets
+-------------
 
 .. list-table::
    :header-rows: 1
@@ -30,12 +67,6 @@ The other targets are these:
      - the testbench under ``signoff``
    * - ``make model``
      - the Murphi protocol models (outside CI)
-   * - ``make synth``, ``floorplan``, ``pdn``, ``global-place``, ``place``
-     - the flow stages, each saving a database under ``build/flow/`` (or the folder given as ``FLOW_BUILD=DIR`` on make's command line; the sign-off configuration reads ``build/flow/``) and rerun only when the content of its inputs changes
-   * - ``make cts``, ``global-route``, ``detail-route``, ``eco``, ``finish``
-     - the back-end stages (``BACKEND_THREADS``, 8 by default, as in the runs of record, whose results follow the thread count; the detailed route and the ECO's route peak at about 37 GB), each saving a database; ``global-route`` runs the first route and then the repair and second route; ``eco`` swaps threshold flavours on the paths under a 10 ps setup or 5 ps hold margin (``eco.tcl``; the flavours share their layout, so no wire changes) and keeps the routed wires; with ``ECO_CELLS=1`` (the default, as in the runs of record) it also repairs with added and resized cells where misses remain (slew within 10% of the limit on the extraction, setup, hold at 0 ps margin over the input guard band, each repair only for its own kind of miss) and routes the design again (``eco_route.tcl``, about an hour at 8 threads; up to 21 router rounds; rerun up to five times, with the net of each pin that the router found without an access point unrouted, the pins of ``flow/eco_no_access.txt`` from the start), then swaps flavours for hold once more on the new extraction
-   * - ``make signoff``
-     - every stage to GDS, then ``signoff run signoff/inlist_filter.toml`` and the project's own checks on the final database
    * - ``make views``
      - the hand-off views of the final database into ``build/views/`` (see the integration notes)
    * - ``make pin-table``
@@ -61,4 +92,4 @@ The other targets are these:
    * - ``scripts/slvt_share``
      - SLVT share of the standard cells
    * - ``scripts/four_state_reset.sh``
-     - four-state Icarus run: no control output unknown after the resets
+     - four-state Icarus run, in which no control output may be unknown after the resets

@@ -123,9 +123,9 @@ not hold.
      - feeds
    * - ``VDD``
      - (0, 50), (250, 0), (200, 100)
-     - the left, egress and ingress pockets: TAP register, sequencer and
-       reset synchronizer; egress and bypass merge; ingress and
-       configuration decoder
+     - the left pocket (TAP register, sequencer, reset synchronizer), the
+       egress pocket (egress, bypass merge) and the ingress pocket (ingress,
+       configuration decoder)
    * - ``VDD``
      - (50, 0), (150, 0), (250, 100)
      - the always-on strips along the bottom edge and along the notch's

@@ -24,17 +24,17 @@ configuration on run r25 (`r25_whole`, flow at `c48368f`, checkout at
 antenna, rebuilt, levels and faults do not apply. Its console lines are in
 `runs/r25_whole_signoff.txt`. The open rows of `signoff/pending` are these:
 
-* `ir`: `VDD_SW` 7.48% and VSS 4.24% against 2.4% at the workload's power,
-  VDD 1.88% passes. r25 ran under a lock that added 3.0 and 1.5 mW to each
-  macro's own Liberty power. The own estimate with the requirements' macro
-  figures passes every rail at 1.25 times power (VDD 1.92%, `VDD_SW` 2.12%,
-  VSS 1.97%).
-* `four_state_table_unknown`: the exit criterion passes on r25's netlists
-  but leaves out `scan_out[23:18]`.
-* `utilization`: 53.1% of the L against the 54% that the outline was sized
-  for.
-* `floorplan_keepouts_global_place`: 99 cells overlap the notch or a macro
-  halo after global placement, and detailed placement clears them.
+* `ir`, where `VDD_SW` reads 7.48% and VSS 4.24% against 2.4% at the
+  workload's power, and VDD passes at 1.88%. r25 ran under a lock that added
+  3.0 and 1.5 mW to each macro's own Liberty power. The own estimate with
+  the requirements' macro figures passes every rail at 1.25 times power
+  (VDD 1.92%, `VDD_SW` 2.12%, VSS 1.97%).
+* `four_state_table_unknown`, since the exit criterion passes on r25's
+  netlists but leaves out `scan_out[23:18]`.
+* `utilization`, at 53.1% of the L against the 54% that the outline was
+  sized for.
+* `floorplan_keepouts_global_place`, since 99 cells overlap the notch or a
+  macro halo after global placement (detailed placement clears them).
 
 Three changes since r25 call for the next whole run. The lock now adds
 0.1 mW to a set bank and nothing to a reorder buffer. It also sets a goal
@@ -44,11 +44,11 @@ so the outline shrinks. The RTL gates the always-on chain ends with
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| sustained throughput, uniform keys | at least 2.5 values/cycle | 2.891 at `REPLAY_ENTRIES` = 4 (3.144 at 8) | `r25_whole`; `119e02a` for 8 |
+| sustained throughput, uniform keys | at least 2.5 values/cycle | 2.891 at `REPLAY_ENTRIES` = 4 (3.144 at 8) | `r25_whole`, `119e02a` for 8 entries |
 | bypass rate | 1 beat/cycle | 1.0 | `r25_whole` |
 | testbench | all runs pass | 11 of 11 | `r25_whole`, RTL of `7039352` |
 | coverage | 90% lines and branches | 99.2% lines, 98.4% branches | `r25_whole` |
-| mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 by the design's bench; 29 of 30, 18 of 20 with the power and isolation bench | `r25_whole` |
+| mutants | 26 of 30, 14 of 20 control | 27 of 30 and 18 of 20 by the design's bench, 29 of 30 and 18 of 20 with the power and isolation bench | `r25_whole` |
 | protocol model | no error or deadlock | pass | `make model`, `f9fd76f` |
 | cells | about 50,000 placed | 93,210 standard cells routed, 84,839 at synthesis | r25, `c48368f` |
 | SLVT share | at most 32% of cells | 1.0% | `scripts/slvt_share`, r25 |
@@ -59,7 +59,7 @@ so the outline shrinks. The RTL gates the always-on chain ends with
 | clock-pin slew at TT | at most 60 ps | 39.3 ps | `r25_whole` |
 | slew | at most 320 ps | 0 misses, worst 303.2 ps at FF | `r25_whole` |
 | routing, DRC, LVS | clean | no marker, DRC and LVS pass | `r25_whole` |
-| static IR drop | at most 3% at 1.25 times power (2.4% at the workload's) | **open**: VDD 1.88%, `VDD_SW` 7.48%, VSS 4.24% at sign-off; estimate 1.92%, 2.12%, 1.97% at 1.25 times | `r25_whole`; `scripts/ir_estimate`, r25 |
+| static IR drop | at most 3% at 1.25 times power (2.4% at the workload's) | **open**: VDD 1.88%, `VDD_SW` 7.48%, VSS 4.24% at sign-off, estimate 1.92%, 2.12%, 1.97% at 1.25 times | `r25_whole`, `scripts/ir_estimate` on r25 |
 | scan | at most 600 flops a chain, one clock and domain each | 24 chains of 18 to 592 flops, all flush clean | `make own-checks`, r25 |
 | exit criterion | always-on outputs known with the table unknown | pass, bypass 1.0 beat/cycle, `scan_out[23:18]` left out | `scripts/exit_criterion`, r25 |
 
