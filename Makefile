@@ -46,6 +46,7 @@ bench:
 # step runs even when one before it fails, and the target fails if any did.
 signoff: $(FINAL_GDS)
 	@status=0
+	$(MAKE) --no-print-directory -j $(VIEWS_JOBS) views || status=1
 	echo "== signoff, every check"
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full || status=1
 	$(MAKE) --no-print-directory own-checks || status=1
@@ -77,6 +78,7 @@ model:
 	$(MAKE) -C model/murphi
 
 include flow/flow.mk
+include flow/views.mk
 
 clean:
 	rm -rf build/flow build/signoff
