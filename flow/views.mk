@@ -2,7 +2,7 @@
 #
 # Each view is rebuilt only when the content of its inputs changes (the hashes under
 # build/views/hash). The LEF and the Liberty models are committed in views/, and sign-off's rebuilt
-# check holds them to the ones built here: copy them over with make views-commit once they change.
+# check holds them to the ones built here: after make views, make views-commit copies them over.
 
 VIEWS_DIR := build/views
 DESIGN_NAME := inlist_filter
@@ -28,8 +28,8 @@ VIEW_FILES := $(VIEW_GDS) $(VIEW_LEF) $(VIEW_SPEF) $(VIEW_NETLISTS) $(VIEW_UPF) 
 
 views: $(VIEW_FILES) $(VIEWS_DIR)/views_report.txt
 
-# Copy the built LEF and models into views/, where sign-off compares them with the built ones
-views-commit: views
+# Copy the LEF and models that make views built into views/, where sign-off compares them with the built ones
+views-commit:
 	@mkdir -p views
 	cp $(VIEW_LEF) $(VIEW_MODELS) views/
 

@@ -77,3 +77,12 @@ scheme = "qualified"
 from = ["u_bist_control.fail"]
 to = ["u_tap_register.shift_stage"]
 reason = "the fail flags change only while BIST done is 0, and the TAP captures them only while the synchronized done is 1"
+
+# Hand-off views: the committed LEF and Liberty models equal the ones that make views builds
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/views/*.lib"

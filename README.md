@@ -351,7 +351,7 @@ Other targets:
 | `make synth`, `floorplan`, `pdn`, `global-place`, `place` | the flow stages, each saving a database under `build/flow/` (or the folder given as `FLOW_BUILD=DIR` on make's command line; the sign-off configuration reads `build/flow/`) and rerun only when the content of its inputs changes |
 | `make cts`, `global-route`, `detail-route`, `eco`, `finish` | the back-end stages (`BACKEND_THREADS`, 8 by default, as in the runs of record, whose results follow the thread count; the detailed route and the ECO's route peak at about 37 GB), each saving a database; `global-route` runs the first route and then the repair and second route; `eco` swaps threshold flavours on the paths under a 10 ps setup or 5 ps hold margin (`eco.tcl`; the flavours share their layout, so no wire changes) and keeps the routed wires; with `ECO_CELLS=1` (the default, as in the runs of record) it also repairs with added and resized cells where misses remain (slew within 10% of the limit on the extraction, setup, hold at 0 ps margin over the input guard band, each repair only for its own kind of miss) and routes the design again (`eco_route.tcl`, about an hour at 8 threads; up to 21 router rounds; rerun up to five times, with the net of each pin that the router found without an access point unrouted, the pins of `flow/eco_no_access.txt` from the start), then swaps flavours for hold once more on the new extraction |
 | `make signoff` | every stage to GDS, the hand-off views, then `signoff run signoff/inlist_filter.toml` and the project's own checks on the final database |
-| `make views` | the hand-off views of the final database in `build/views/`: GDS, netlist and netlist with supplies, SPEF, SDC of each mode, UPF, LEF abstract, Liberty models at SS, TT and FF, IR maps, and `views_report.txt`; each view is rebuilt only when its inputs' content changes, and `make views-commit` copies the LEF and models into `views/`, where sign-off's rebuilt check compares them |
+| `make views` | the hand-off views of the final database in `build/views/`: GDS, netlist and netlist with supplies, SPEF, SDC of each mode, UPF, LEF abstract, Liberty models at SS, TT and FF, IR maps, and `views_report.txt`; each view is rebuilt only when its inputs' content changes, and `make views-commit` then copies the LEF and models into `views/`, where sign-off's rebuilt check compares them |
 | `make flow-timing` | slack of every mode at the slow corner on the placed design |
 | `make ir-estimate` | IR estimate of the three supply nets from the bumps, with maps |
 | `make congestion` | global route of the placed design, with the congestion picture |
