@@ -16,9 +16,10 @@ foreach inst [$block getInsts] {
 }
 set physical_masters [lsort -unique $physical_masters]
 
-# Copy the final netlist
+# Copy the final netlist, with the time of the copy for make
 set name [$block getName]
 file copy -force $build_dir/6_final.v $views_dir/$name.v
+file mtime $views_dir/$name.v [clock seconds]
 
 # Write every cell's supply pins on the net that the layout connects them to
 set pg_file $views_dir/${name}_pg.v
