@@ -95,7 +95,7 @@ foreach bterm $supply_pins {
 
 # Obstruct the metals up to the supply pins' layer over the L alone, less each pin and its spacing,
 # so that the notch and the pins stay open to the top. The pad layer above stays free for the bumps.
-set top_level [[$tech findLayer [lindex [dict keys $pin_shapes] end]] getRoutingLevel]
+set top_level 0
 foreach layer [dict keys $pin_shapes] {
   set top_level [expr {max($top_level, [[$tech findLayer $layer] getRoutingLevel])}]
 }
