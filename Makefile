@@ -12,6 +12,7 @@ SIGNOFF_CORES ?= 8
 # Read the flow's stages first, so that the targets below see the names of their databases
 .DEFAULT_GOAL := test
 include flow/flow.mk
+include flow/views.mk
 
 .PHONY: test test-steps test-model bench bench-ci held-data mutants model signoff own-checks pin-table chain-order clean
 
@@ -50,6 +51,7 @@ bench:
 # step runs even when one before it fails, and the target fails if any did.
 signoff: $(FINAL_GDS)
 	@status=0
+	$(MAKE) --no-print-directory -j $(VIEWS_JOBS) views || status=1
 	echo "== signoff, every check"
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full || status=1
 	$(MAKE) --no-print-directory own-checks || status=1
