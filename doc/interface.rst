@@ -141,9 +141,11 @@ and ``scan_in`` and ``scan_en`` are not read; the chains are stitched in
 layout. Chains 0 to 17 hold the switched domain's flops, 18 to 22 the
 always-on flops of ``core_clk`` and 23 those of ``tck``. The ends of chains
 0 to 17 pass an isolation clamp (off value 0) in the left pocket, so that a
-powered-down table leaves them at 0. ``scan_mode`` is read from the start: it
-enables every clock gate, forces ``pwr_req`` to 1 and holds the isolation
-enables inactive.
+powered-down table leaves them at 0. The ends of chains 18 to 23 pass an AND
+gate with ``scan_mode``. Every bit of ``scan_out`` is therefore 0 while
+``scan_mode`` is 0, whether the table is powered or not. ``scan_mode`` is
+read from the start: it enables every clock gate, forces ``pwr_req`` to 1,
+holds the isolation enables inactive and opens the gates of chains 18 to 23.
 
 Every output port is driven straight by a register. Both AXI4-Stream
 interfaces follow the AXI4-Stream protocol: a transfer happens on a rising
@@ -384,12 +386,50 @@ form a four-phase handshake with the chip power manager:
 
 1. Power-up starts only from the off state (``pwr_req`` 0 and ``pwr_ack`` 0).
    The block raises ``pwr_req`` and waits for ``pwr_ack`` at 1. It then runs
-   the table clock with the table reset held for 16 cycles, releases the
-   reset and then lowers the isolation enables.
+   the table clock with the table reset held for 17 table-clock edges,
+   releases the reset and then lowers the isolation enables.
 2. Power-down waits until the table path is empty. It then raises the
-   isolation enables, asserts the table reset for 4 cycles with the clock
-   running, stops the table clock, lowers ``pwr_req`` and waits for
-   ``pwr_ack`` at 0.
+   isolation enables, asserts the table reset for 4 table-clock edges,
+   stops the table clock, lowers ``pwr_req`` and waits for ``pwr_ack`` at 0.
+
+Once a sequence has started, its steps follow at fixed ``core_clk`` edges.
+Power-up counts from edge 0, the rising edge at which the block first
+samples ``pwr_ack`` at 1. Power-down counts from edge 0, the edge that
+transfers the header of a bypass packet, when the table is on and every
+earlier beat has left the egress.
+
+.. list-table:: Power sequence timing
+   :header-rows: 1
+   :widths: 15 12 73
+
+   * - sequence
+     - edge
+     - event
+   * - power-up
+     - 2 to 18
+     - the table clock runs with the table reset asserted (17 edges)
+   * - power-up
+     - 18
+     - the table reset is released
+   * - power-up
+     - 20
+     - the isolation enables fall and the table is on
+   * - power-up
+     - 21
+     - a BIST run that waited for the table starts
+   * - power-down
+     - 4
+     - the isolation enables rise
+   * - power-down
+     - 5
+     - the table reset is asserted
+   * - power-down
+     - 6 to 9
+     - the table clock runs with the table reset asserted (4 edges), then
+       stops
+   * - power-down
+     - 10
+     - ``pwr_req`` falls
 
 The power manager may take any time to answer. The block never lowers
 ``pwr_req`` before ``pwr_ack`` has risen, nor raises it again before
@@ -498,7 +538,24 @@ Done falls when a start is taken and rises when that run ends, when the fail
 flags are loaded with its result. A power fault during a run sets done and
 every fail flag. The macros' contents are lost, so the list is invalid after
 a run. If the mode is ``bypass``, the table is powered down again after it.
-A run takes about 2,600 cycles.
+
+A run starts when the table path is empty and the table is on, and then
+takes a fixed time. Done is read through the test-data register, whose
+capture stage sees it two ``tck`` edges late.
+
+.. list-table:: BIST run timing
+   :header-rows: 1
+   :widths: 75 25
+
+   * - interval
+     - ``core_clk`` cycles
+   * - start of the run to done at 1
+     - 2,565
+   * - done at 1 to ``pwr_req`` at 0, mode ``bypass``
+     - 9
+   * - ``pwr_ack`` first sampled at 1 to ``pwr_req`` at 0, for a run that
+       powers the table up in mode ``bypass`` (it starts on power-up edge 21)
+     - 2,595
 
 Resets
 ------
@@ -524,7 +581,7 @@ Resets
      - Clears the shift stage and the start bit. The core logic, a BIST run
        and its result are not touched.
    * - table reset (inner)
-     - 16 cycles at power-up, 4 at power-down
+     - exactly 17 table-clock edges at power-up, 4 at power-down
      - Issued by the sequencer. Clears every register of the table with its
        clock running. The always-on count of beats in the table is cleared
        with it.

@@ -47,6 +47,10 @@ module inlist_filter_tb;
   localparam logic [11:0] FLAGS_REORDER = 12'hF00;
   localparam int unsigned STALL_LIMIT = 40000;
 
+  // Fixed power sequence latencies in core_clk edges (interface specification, Power handshake)
+  localparam int unsigned POWER_DOWN_EDGES = 10;
+  localparam int unsigned BIST_BYPASS_EDGES = 2595;
+
   typedef enum logic [1:0] {
     MODE_BYPASS,
     MODE_IN,
@@ -234,6 +238,17 @@ module inlist_filter_tb;
   int unsigned last_ingress_cycle = 0;
   int unsigned last_egress_cycle = 0;
 
+  // Power sequence timing
+  int unsigned edge_count = 0;
+  logic        power_down_timed = 1'b0;
+  logic        power_down_armed = 1'b0;
+  int unsigned power_down_edge = 0;
+  logic        bist_bypass_timed = 1'b0;
+  logic        bist_ack_seen = 1'b0;
+  int unsigned bist_ack_edge = 0;
+  logic        timing_request = 1'b0;
+  logic        timing_ack = 1'b0;
+
   // Stimulus controls
   int unsigned gap_pct = 0;
   ready_t      ready_mode = READY_ALWAYS;
@@ -408,6 +423,12 @@ module inlist_filter_tb;
       config_opcode = beat.data[7:0];
       config_mode_bit = beat.data[8];
       pending_set.delete();
+
+      // Time the power-down of a bypass packet that finds the table on and every earlier beat gone
+      if (config_opcode == 8'h02 && expected.size() == 0 && !m_axis_tvalid && pwr_req && pwr_ack &&
+          window == WINDOW_NONE && !fault_armed && !scan_mode) begin
+        power_down_timed = 1'b1;
+      end
 
       // A BIST start taken before this packet has run by the time the packet acts
       if (window == WINDOW_BIST) begin
@@ -708,6 +729,55 @@ module inlist_filter_tb;
         release_edges <= release_edges + 1;
       end
     end
+  end
+
+  // Time the power sequence at the ports, a fifth of a cycle after each rising edge
+  always begin : power_timing
+    @(posedge core_clk);
+    edge_count++;
+
+    // A header sampled before this edge transfers on it
+    if (power_down_timed) begin
+      power_down_timed = 1'b0;
+      power_down_armed = 1'b1;
+      power_down_edge = edge_count;
+    end
+    #(period_ns / 5.0);
+    if (!core_rst_n || fault_armed || scan_mode) begin
+      power_down_armed = 1'b0;
+      bist_bypass_timed = 1'b0;
+      bist_ack_seen = 1'b0;
+    end
+
+    // pwr_req falls a fixed number of edges after the bypass header
+    if (power_down_armed && !pwr_req) begin
+      power_down_armed = 1'b0;
+      if (edge_count - power_down_edge != POWER_DOWN_EDGES) begin
+        fail($sformatf("pwr_req fell %0d edges after the bypass header, not %0d", edge_count - power_down_edge,
+                       POWER_DOWN_EDGES));
+      end
+      note($sformatf("pwr_req fell %0d edges after the bypass header", edge_count - power_down_edge));
+    end else if (power_down_armed && edge_count - power_down_edge >= POWER_DOWN_EDGES) begin
+      fail($sformatf("pwr_req still 1 %0d edges after the bypass header", edge_count - power_down_edge));
+    end
+
+    // A BIST run that powers the table up in bypass mode holds pwr_req a fixed number of edges after pwr_ack rises
+    if (bist_bypass_timed && !bist_ack_seen && pwr_req && pwr_ack && !timing_ack) begin
+      bist_ack_seen = 1'b1;
+      bist_ack_edge = edge_count;
+    end else if (bist_ack_seen && timing_request && !pwr_req) begin
+      bist_bypass_timed = 1'b0;
+      bist_ack_seen = 1'b0;
+      if (edge_count - bist_ack_edge != BIST_BYPASS_EDGES) begin
+        fail($sformatf("BIST in bypass mode: pwr_req fell %0d edges after pwr_ack rose, not %0d",
+                       edge_count - bist_ack_edge, BIST_BYPASS_EDGES));
+      end
+      note($sformatf("BIST in bypass mode: pwr_req fell %0d edges after pwr_ack rose", edge_count - bist_ack_edge));
+    end else if (bist_ack_seen && edge_count - bist_ack_edge >= BIST_BYPASS_EDGES) begin
+      fail($sformatf("BIST in bypass mode: pwr_req still 1 %0d edges after pwr_ack rose", edge_count - bist_ack_edge));
+    end
+    timing_request = pwr_req;
+    timing_ack = pwr_ack;
   end
 
   always begin : core_side
@@ -1263,6 +1333,12 @@ module inlist_filter_tb;
     logic        seen_low;
     int unsigned polls;
     note($sformatf("%s: BIST start", what));
+
+    // Time the run at the ports when it powers the table up in bypass mode
+    if (model_mode == MODE_BYPASS && !pwr_req && !scan_mode) begin
+      bist_bypass_timed = 1'b1;
+      bist_ack_seen = 1'b0;
+    end
     tap_read(value, 1'b1);
     tap_idle(4);
     seen_low = 1'b0;
@@ -1293,6 +1369,9 @@ module inlist_filter_tb;
     expect_capture($sformatf("%s: BIST result held", what), value,
                    capture_value(1'b1, want_flags, table_on_after, 1'b1), 16'hFFFF);
     note($sformatf("%s: BIST done after %0d polls, flags %h", what, polls, want_flags));
+    if (bist_bypass_timed) begin
+      fail($sformatf("%s: pwr_req did not rise and fall around a BIST run in bypass mode", what));
+    end
   endtask
 
   // Poll that no run starts for a while: done stays 1 and the flags stay as they are

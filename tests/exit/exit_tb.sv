@@ -12,7 +12,6 @@ module exit_tb;
   localparam int  DRAIN_CYCLES = 200;
   localparam int  READY_WAIT_CYCLES = 100;
   localparam int  MAX_ERRORS = 10;
-  localparam int  TABLE_CHAINS = 18;
 
   logic         core_clk = 1'b0;
   logic         core_rst_n = 1'b0;
@@ -122,16 +121,14 @@ module exit_tb;
   end
 
   // Check the outputs and the isolation enables in the middle of every cycle
-  // The always-on chain ends scan_out[23:18] are left out: once the chains are stitched they show
-  // registers without reset, which stay unknown in functional mode whatever the table does.
   always @(negedge core_clk) begin
     if (checking) begin
       if (unknown({s_axis_tready, m_axis_tvalid, m_axis_tlast, m_axis_tuser, m_axis_tkeep, pwr_req})) begin
         error($sformatf("unknown output: s_axis_tready %b m_axis_tvalid %b m_axis_tlast %b m_axis_tuser %b m_axis_tkeep %h pwr_req %b",
                         s_axis_tready, m_axis_tvalid, m_axis_tlast, m_axis_tuser, m_axis_tkeep, pwr_req));
       end
-      if (scan_out[TABLE_CHAINS-1:0] !== '0) begin
-        error($sformatf("table chain ends scan_out[%0d:0] %h, not clamped to 0", TABLE_CHAINS - 1, scan_out[TABLE_CHAINS-1:0]));
+      if (scan_out !== '0) begin
+        error($sformatf("scan_out %h outside scan mode, not 0", scan_out));
       end
       if (m_axis_tvalid === 1'b1 && unknown(m_axis_tdata)) begin
         error($sformatf("unknown m_axis_tdata in a valid beat: %h", m_axis_tdata));

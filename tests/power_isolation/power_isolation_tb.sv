@@ -4,6 +4,8 @@
 // The mutant check simulates a flattened netlist in which only ports, kit cells and macros keep
 // their names. The bench therefore watches the table clock gate, the isolation inverters and the
 // clamp cells through probes bound into those cells, and finds each one by its instance path.
+// The probe of the AND clamps also lands in the AND gates of u_scan_gate, which are no clamps:
+// scan_mode, not an isolation enable, holds the always-on chain ends scan_out[23:18] at 0.
 package power_isolation_pkg;
 
   localparam int GROUP_SCAN = 0;
@@ -29,6 +31,7 @@ package power_isolation_pkg;
   int unsigned clamp_errors = 0;
   string       first_clamp_error = "";
   int unsigned clamps_found [GROUPS] = '{0, 0, 0, 0};
+  int unsigned scan_gates_found = 0;
 
   // Table clock and isolation enables
   int unsigned table_edges = 0;
@@ -53,6 +56,10 @@ package power_isolation_pkg;
     return -1;
   endfunction
 
+  function automatic logic is_scan_gate(input string path);
+    return contains(path, "u_scan_gate.");
+  endfunction
+
   function automatic int pocket_of(input string path);
     if (contains(path, "u_iso_ingress.")) return POCKET_INGRESS;
     if (contains(path, "u_iso_egress.")) return POCKET_EGRESS;
@@ -69,7 +76,7 @@ package power_isolation_pkg;
 
 endpackage
 
-// Clamp to 0, with its input driven on request
+// Clamp to 0, or gate of an always-on chain end, with its input driven on request
 module and_clamp_probe (
   input wire data,
   input wire enable,
@@ -79,17 +86,22 @@ module and_clamp_probe (
 
   string path;
   int    group = -1;
+  logic  scan_gate = 1'b0;
 
   initial begin
     path = $sformatf("%m");
     group = clamp_group(path);
+    scan_gate = is_scan_gate(path);
     if (group >= 0) begin
       clamps_found[group]++;
+    end
+    if (scan_gate) begin
+      scan_gates_found++;
     end
   end
 
   always @(drive) begin
-    if (group >= 0) begin
+    if (group >= 0 || scan_gate) begin
       case (drive)
         DRIVE_ONES: force AND2x2_ASAP7_75t_R.A = 1'b1;
         DRIVE_ZEROS: force AND2x2_ASAP7_75t_R.A = 1'b0;
@@ -102,6 +114,9 @@ module and_clamp_probe (
   always @(clamp_checks) begin
     if (group >= 0 && clamp_checks != 0 && result != 1'b0) begin
       clamp_error($sformatf("%s passes %b with input %b and enable %b, off value 0", path, result, data, enable));
+    end
+    if (scan_gate && clamp_checks != 0 && result != 1'b0) begin
+      clamp_error($sformatf("%s passes %b with input %b and scan_mode %b", path, result, data, enable));
     end
   end
 endmodule
@@ -200,6 +215,7 @@ module power_isolation_tb;
   // ready, status valid, count (11), failed and index (11); retired valid, bitmap (4), tlast and
   // data (256); BIST done and 12 fail flags
   localparam int unsigned CLAMPS_EXPECTED [GROUPS] = '{18, 29, 262, 13};
+  localparam int unsigned SCAN_GATES_EXPECTED = 6;
   localparam logic [5:0]  USER_STATUS = 6'b010000;
   localparam int unsigned POWER_UP_RESET = 16;
   localparam int unsigned POWER_DOWN_RESET = 4;
@@ -648,23 +664,29 @@ module power_isolation_tb;
                        CLAMPS_EXPECTED[group]));
       end
     end
+    note($sformatf("%0d always-on chain end gates found", scan_gates_found));
+    if (scan_gates_found != SCAN_GATES_EXPECTED) begin
+      fail($sformatf("%0d always-on chain end gates found, expected %0d", scan_gates_found, SCAN_GATES_EXPECTED));
+    end
     if (clock_gates_found != 1 || enables_found != POCKETS) begin
       fail($sformatf("found %0d table clock gates and %0d isolation enables, expected 1 and %0d",
                      clock_gates_found, enables_found, POCKETS));
     end
   endtask
 
-  // Drive every table output into the clamps to one level and check what the always-on side sees
+  // Drive every table output into the clamps, and the always-on chain ends into their gates, to one
+  // level and check what the always-on side and scan_out see
   task automatic drive_clamps(input drive_t level, input string what);
     logic [15:0] captured;
     in_beat_t    beat;
-    note($sformatf("%s: table outputs driven at every clamp input", what));
+    note($sformatf("%s: table outputs driven at every clamp input, always-on chain ends at their gates", what));
     drive = level;
     cycles(2);
     for (int cycle = 0; cycle < 16; cycle++) begin
       @(negedge core_clk);
       if (scan_out != '0) begin
-        fail($sformatf("%s: scan_out is %h, the clamps of chains 0 to 17 and the RTL tie hold it at 0", what, scan_out));
+        fail($sformatf("%s: scan_out is %h, the clamps of chains 0 to 17 and the gates of chains 18 to 23 hold it at 0",
+                       what, scan_out));
       end
       if (m_axis_tvalid || pwr_req) begin
         fail($sformatf("%s: m_axis_tvalid %b and pwr_req %b with no beat sent and the table off", what,
@@ -697,7 +719,7 @@ module power_isolation_tb;
       fail($sformatf("%s: %0d bypass beats took %0d cycles, not one a cycle", what, STREAM_BEATS,
                      last_egress_cycle - first_egress_cycle + 1));
     end
-    note($sformatf("%s: %0d bypass beats at one a cycle, scan_out 0, every clamp at its off value", what,
+    note($sformatf("%s: %0d bypass beats at one a cycle, scan_out 0, every clamp at its off value and every chain end gate at 0", what,
                    STREAM_BEATS));
 
     // Read done, fail flags and the power state through the TAP
