@@ -29,10 +29,10 @@ test-model:
 	@echo "== reference model tests"
 	$(PYTHON) -m pytest -q model
 
-# Run the lock, design, bench and mutant checks
+# Run the lock, design, bench, coverage and mutant checks
 bench-ci:
-	@echo "== signoff lock, design, bench, mutants"
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci
+	@echo "== signoff lock, design, bench, coverage, mutants"
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci
 
 # Run every bench run with the held-data assertion of the hash matrices bound into the RTL
 held-data:

@@ -217,7 +217,7 @@ module power_isolation_tb;
   localparam int unsigned CLAMPS_EXPECTED [GROUPS] = '{18, 29, 262, 13};
   localparam int unsigned SCAN_GATES_EXPECTED = 6;
   localparam logic [5:0]  USER_STATUS = 6'b010000;
-  localparam int unsigned POWER_UP_RESET = 16;
+  localparam int unsigned POWER_UP_RESET = 17;
   localparam int unsigned POWER_DOWN_RESET = 4;
   localparam int unsigned STREAM_BEATS = 32;
 

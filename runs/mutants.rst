@@ -1,0 +1,112 @@
+Mutant survivors
+================
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic
+(``signoff run signoff/inlist_filter.toml --only mutants``). Only the
+design's own bench (``tb/inlist_filter_tb.sv``) counts at a release. The
+power and isolation bench (``tests/power_isolation/``) is an extra bench
+that watches kit cells inside the block through bound probes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - commit
+     - design's bench, all
+     - design's bench, control
+     - both benches, all
+     - both benches, control
+   * - ``52b0290``
+     - 26 of 30
+     - 18 of 20
+     - 28 of 30
+     - 18 of 20
+   * - this change
+     - 27 of 30
+     - 19 of 20
+     - 29 of 30
+     - 19 of 20
+
+The design's bench now times two fixed power sequences at the ports, as the
+interface specification gives them (Power handshake, Memory BIST).
+``pwr_req`` must fall exactly 10 edges after the transfer of a bypass
+packet's header that finds the table on and every earlier beat gone, and
+exactly 2,595 edges after ``pwr_ack`` rises for a BIST run that powers the
+table up in bypass mode. Every bench run that meets these conditions
+measured exactly these figures on the RTL. This kills mutants 12 and 99.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 20 38
+
+   * - mutant
+     - change
+     - verdict
+     - reason
+   * - 6
+     - Set bank 6's macro enable register stuck at 1
+       (``rtl/bank_sram.sv:26``), so the macro also reads in idle cycles.
+     - survives both benches, changes no port
+     - Each reader of a bank's read data samples it on the edge after the
+       macro read that it asked for: the set bank's compare
+       (``result_hit``, with ``read_valid``), the loader's word registers
+       (``wait_count`` 2) and the BIST compare (``check_bank[1]``). An
+       extra read in a later idle cycle changes the macro's output only on
+       that edge or later, and with the write enable at 0 it leaves the
+       contents as they are. A copy of the RTL with the enable stuck at 1
+       in all eight banks gave port values equal in every cycle to the
+       unchanged RTL over loads, power cycles and two BIST runs.
+   * - 12
+     - Power-down leaves the table reset after its first cycle for
+       ``DOWN_RELEASE`` (``rtl/power_sequencer.sv:116``, bit 1 of the
+       held state stuck at 1).
+     - caught by the design's bench
+     - ``pwr_req`` falls 6 edges after the bypass header instead of 10
+       (``filter``, ``reload``), and 2,591 edges after ``pwr_ack`` in a
+       BIST run in bypass mode instead of 2,595 (``bist_fault``).
+   * - 16
+     - Isolation enable of the clamp of chain end 14 stuck inactive
+       (``rtl/iso_and.sv:18``, pin B of ``u_iso_scan.g_clamp[14]``).
+     - survives the design's bench, caught by the power and isolation
+       bench (``clamps``)
+     - In the RTL the table drives every chain end at 0
+       (``table_domain``: ``scan_out = '0``), and an AND gate with one
+       input at 0 gives 0 whatever its other input, so no port can change.
+       The chains exist only after stitching in layout, where the exit
+       criterion forces the table unknown and checks ``scan_out``. The
+       extra bench forces the clamp inputs to 1 and reads ``scan_out``
+       ``004000``.
+   * - 25
+     - ``scan_mode`` stuck at 1 at the gate of chain end 18
+       (``rtl/scan_gate.sv:11``, pin B of ``u_scan_gate.g_gate[0]``).
+     - survives the design's bench, caught by the power and isolation
+       bench (``clamps``)
+     - New with the gate of ``52b0290``. The RTL ties the gate's data
+       input to 0 (``always_on_scan_ends``), so the gate gives 0 whatever
+       ``scan_mode`` is, and no port can change. On a stitched netlist the
+       exit criterion checks every ``scan_out`` bit outside scan mode. The
+       extra bench now drives the data inputs of the six gates as it drives
+       the clamps, and reads ``scan_out`` ``040000``.
+   * - 92
+     - ``seen_low`` toggles instead of being set in each cycle of a run in
+       which the table's done is 0 (``rtl/bist_control.sv:73``).
+     - survives both benches, changes no port
+     - ``seen_low`` is cleared when a run starts and read only when the
+       table's done rises again. March C- runs a fixed sequence, so every
+       run that ends has the same number of such cycles: 2,563, measured
+       in RTL simulation. That number is odd, so the toggled ``seen_low``
+       is 1 when the table's done rises, as in the RTL. A run that a power
+       fault or ``core_rst_n`` ends does not read ``seen_low``. A copy of
+       the RTL with ``seen_low <= !seen_low`` gave port values equal in
+       every cycle to the unchanged RTL over the same sequence as above.
+   * - 99
+     - ``seen_low`` of ``u_bist_control`` inverted
+       (``rtl/bist_control.sv:47``), which delays the end of a run.
+     - caught by the design's bench
+     - ``pwr_req`` is still 1 on edge 2,595 after ``pwr_ack`` in a BIST
+       run in bypass mode (``bist``, ``bist_fault``).
+
+Mutants 6 and 92 cannot be caught at the ports. Mutants 16 and 25 change
+only cells whose data input the RTL ties to 0, so only a bench that forces
+that input inside the block can see them, and a release counts no such
+bench.
