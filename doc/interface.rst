@@ -395,8 +395,10 @@ form a four-phase handshake with the chip power manager:
 Once a sequence has started, its steps follow at fixed ``core_clk`` edges.
 Power-up counts from edge 0, the rising edge at which the block first
 samples ``pwr_ack`` at 1. Power-down counts from edge 0, the edge that
-transfers the header of a bypass packet, when the table is on and every
-earlier beat has left the egress.
+transfers the header of a bypass packet, when the table is on, no BIST
+start waits and every earlier beat has left the egress. A table reset or
+table clock enable that changes on an edge acts on the table from the next
+edge on.
 
 .. list-table:: Power sequence timing
    :header-rows: 1

@@ -2000,18 +2000,17 @@ module inlist_filter_tb;
     cycles(100);
     close_window();
 
-    // A run takes about 2,600 cycles, and the ingress waits through it
+    // A run takes 2,565 cycles, and the ingress also waits while the table path drains ahead of it
     $display("FIGURE bist_stall_cycles %0d", longest_stall);
     if (longest_stall < 2400 || longest_stall > 3000) begin
-      fail($sformatf("the ingress waited %0d cycles for a BIST run of about 2600", longest_stall));
+      fail($sformatf("the ingress waited %0d cycles for a BIST run of 2565", longest_stall));
     end
 
-    // Take the run alone, from the last beat out before it to the first beat in after it
-    // Allow 5% above 2,600 cycles: March C- on 256 words needs 2,560 operations, so one more operation
-    // per word would take over 2,800.
+    // Take the run alone, from the last beat out before it to the first beat in after it: its start and
+    // end add a few cycles, and one more operation per word would add 256.
     $display("FIGURE bist_run_cycles %0d", longest_quiet);
     if (longest_quiet < 2400 || longest_quiet > 2730) begin
-      fail($sformatf("no beat moved for %0d cycles around a BIST run of about 2600", longest_quiet));
+      fail($sformatf("no beat moved for %0d cycles around a BIST run of 2565", longest_quiet));
     end
     stop_feeder();
     wait_drain("after BIST during traffic");
