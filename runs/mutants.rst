@@ -5,7 +5,10 @@ Sign-off draws 30 mutants over all modules and 20 more in control logic
 (``signoff run signoff/inlist_filter.toml --only mutants``). Only the
 design's own bench (``tb/inlist_filter_tb.sv``) counts at a release. The
 power and isolation bench (``tests/power_isolation/``) is an extra bench
-that watches kit cells inside the block through bound probes.
+that watches kit cells inside the block through bound probes. The figures
+below are from ``signoff run signoff/inlist_filter.toml --only
+lock,design,bench,mutants,coverage``, in which the control draw also
+replaced one mutant that its proof showed to change no output.
 
 .. list-table::
    :header-rows: 1
@@ -21,7 +24,7 @@ that watches kit cells inside the block through bound probes.
      - 18 of 20
      - 28 of 30
      - 18 of 20
-   * - this change
+   * - ``91a7ef6``
      - 27 of 30
      - 19 of 20
      - 29 of 30
@@ -53,9 +56,12 @@ measured exactly these figures on the RTL. This kills mutants 12 and 99.
        (``wait_count`` 2) and the BIST compare (``check_bank[1]``). An
        extra read in a later idle cycle changes the macro's output only on
        that edge or later, and with the write enable at 0 it leaves the
-       contents as they are. A copy of the RTL with the enable stuck at 1
-       in all eight banks gave port values equal in every cycle to the
-       unchanged RTL over loads, power cycles and two BIST runs.
+       contents as they are. With this mutant every run of the design's
+       bench passes, which compares every egress beat and every TAP
+       capture. A scratch sequence of loads, power cycles and two BIST runs
+       (11,294 cycles, no lookups) gave port values equal in every cycle to
+       the unchanged design, both for sign-off's mutant and for a copy of
+       the RTL with the enable stuck at 1 in all eight banks.
    * - 12
      - Power-down leaves the table reset after its first cycle for
        ``DOWN_RELEASE`` (``rtl/power_sequencer.sv:116``, bit 1 of the
@@ -91,20 +97,24 @@ measured exactly these figures on the RTL. This kills mutants 12 and 99.
      - ``seen_low`` toggles instead of being set in each cycle of a run in
        which the table's done is 0 (``rtl/bist_control.sv:73``).
      - survives both benches, changes no port
-     - ``seen_low`` is cleared when a run starts and read only when the
-       table's done rises again. March C- runs a fixed sequence, so every
+     - ``seen_low`` is cleared when a run starts, and it ends the run only
+       in a cycle in which the table's done is 1. Until the table's done
+       first falls, both designs hold it at 0. March C- runs a fixed sequence, so every
        run that ends has the same number of such cycles: 2,563, measured
        in RTL simulation. That number is odd, so the toggled ``seen_low``
        is 1 when the table's done rises, as in the RTL. A run that a power
-       fault or ``core_rst_n`` ends does not read ``seen_low``. A copy of
-       the RTL with ``seen_low <= !seen_low`` gave port values equal in
-       every cycle to the unchanged RTL over the same sequence as above.
+       fault or ``core_rst_n`` ends does not read ``seen_low``. Over the
+       scratch sequence of mutant 6, sign-off's mutant and a copy of the RTL
+       with ``seen_low <= !seen_low`` gave port values equal in every cycle
+       to the unchanged design.
    * - 99
      - ``seen_low`` of ``u_bist_control`` inverted
-       (``rtl/bist_control.sv:47``), which delays the end of a run.
+       (``rtl/bist_control.sv:47``), which ends each run, and raises done,
+       one cycle late.
      - caught by the design's bench
      - ``pwr_req`` is still 1 on edge 2,595 after ``pwr_ack`` in a BIST
-       run in bypass mode (``bist``, ``bist_fault``).
+       run in bypass mode (``bist``, ``bist_fault``). It falls on edge
+       2,596 in the scratch sequence.
 
 Mutants 6 and 92 cannot be caught at the ports. Mutants 16 and 25 change
 only cells whose data input the RTL ties to 0, so only a bench that forces
