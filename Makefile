@@ -14,7 +14,7 @@ SIGNOFF_CORES ?= 8
 include flow/flow.mk
 include flow/views.mk
 
-.PHONY: test test-steps test-model bench bench-ci held-data mutants model signoff own-checks pin-table chain-order clean
+.PHONY: test test-steps test-model bench bench-ci held-data mutants model signoff own-checks power-sources pin-table chain-order clean
 
 # Run the checks that CI runs on every landing. The bench checks and the flow up to global
 # placement run side by side, as do the four checks of the placed design: one after the other
@@ -70,6 +70,8 @@ own-checks: $(FINAL_DB)
 	SLVT_DB=$(abspath $(FINAL_DB)) scripts/slvt_share || status=1
 	echo "== IR estimate of the final database"
 	IR_DB=$(abspath $(FINAL_DB)) IR_OUT=$(abspath $(FLOW_BUILD)/reports/ir_final) FLOW_THREADS=4 scripts/ir_estimate || status=1
+	echo "== sign-off's power sources against the final grid"
+	scripts/power_sources $(FLOW_BUILD)/reports/ir_final/reports/ir_sources.toml --check || status=1
 	echo "== exit criterion on the synthesized netlist"
 	NETLIST=$(abspath $(SYNTH_NETLIST)) scripts/exit_criterion || status=1
 	echo "== exit criterion on the final netlist"
@@ -81,6 +83,15 @@ own-checks: $(FINAL_DB)
 # Model-check the replay and ordering protocol (outside CI)
 model:
 	$(MAKE) -C model/murphi
+
+# Write the bump feed points of the placed design's grid into the sign-off configuration. The
+# feed points follow the grid and the macros alone, so they are written before routing; the
+# estimate's own verdict does not stop them.
+power-sources: $(DETAIL_PLACE_DB)
+	@echo "== bump feed points of the placed design's grid"
+	IR_DB=$(abspath $(DETAIL_PLACE_DB)) IR_OUT=$(abspath $(FLOW_BUILD)/reports/ir) FLOW_THREADS=4 scripts/ir_estimate \
+	  || echo "power-sources: the IR estimate missed its budget or stopped, see $(FLOW_BUILD)/reports/ir"
+	scripts/power_sources $(FLOW_BUILD)/reports/ir/reports/ir_sources.toml
 
 # Write the pin table of the integration notes from the final database
 pin-table: $(FINAL_DB)

@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import os
 import re
 import struct
 import sys
@@ -11,8 +12,11 @@ import zlib
 import numpy
 
 SUPPLY = 0.70
-SCALE = 1.25
-BUDGET_PCT = 3.0
+# The budget is 3% at 1.25 times the workload's power, so 2.4% of the supply at its own power
+SCALE = float(os.environ.get("IR_SCALE", "1.25"))
+BUDGET_PCT = 2.4 * SCALE
+MACRO_POWER = os.environ.get("IR_MACRO_POWER", "spec")
+FEED = os.environ.get("IR_FEED", "overlap")
 PIXELS_PER_UM = 4
 BIN_UM = 1.0
 NETS = ("VDD", "VDD_SW", "VSS")
@@ -43,7 +47,7 @@ def fail(message):
 
 # Read the die, notch, switched region and bumps that ir_solve.tcl wrote
 def read_layout(path):
-    layout = {"notch": [], "table": [], "bump": []}
+    layout = {"notch": [], "table": [], "bump": [], "macro": {}}
     with open(path) as handle:
         for number, line in enumerate(handle, start=1):
             fields = line.split()
@@ -54,6 +58,8 @@ def read_layout(path):
                         layout["die"] = box
                     else:
                         layout[fields[0]].append(box)
+                elif fields[0] == "macro" and len(fields) == 6:
+                    layout["macro"][fields[1]] = tuple(float(value) for value in fields[2:])
                 elif fields[0] == "bump" and len(fields) == 5 and fields[1] in NETS:
                     layout["bump"].append((fields[1], float(fields[2]), float(fields[3]), float(fields[4])))
                 else:
@@ -174,6 +180,17 @@ def draw_map(path, net, rows, layout, worst_row):
     line_index = numpy.clip(((y1 - ys) / BIN_UM).astype(int), 0, lines - 1)
     numpy.maximum.at(bins, (line_index, column_index), drops)
 
+    # Fill each macro's box with the drop at its supply pins, which the solver reports at one point
+    for x, y, drop, name in rows:
+        if name in layout["macro"]:
+            mx1, my1, mx2, my2 = layout["macro"][name]
+            first_line = int(numpy.clip((y1 - my2) / BIN_UM, 0, lines - 1))
+            last_line = int(numpy.clip((y1 - my1) / BIN_UM, 0, lines - 1))
+            first_column = int(numpy.clip((mx1 - x0) / BIN_UM, 0, columns - 1))
+            last_column = int(numpy.clip((mx2 - x0) / BIN_UM, 0, columns - 1))
+            area = bins[first_line:last_line + 1, first_column:last_column + 1]
+            numpy.maximum(area, drop * 1e3, out=area)
+
     budget_mv = BUDGET_PCT / 100.0 * SUPPLY * 1e3
     full_mv = max(drops.max(), budget_mv)
     cells = numpy.where(bins[..., None] >= 0, colour(bins / full_mv), numpy.uint8(225))
@@ -209,7 +226,7 @@ def draw_map(path, net, rows, layout, worst_row):
     draw_box(image, margin - 1, top - 1, margin + width, top + height, (0, 0, 0))
     worst_mv = worst_row[2] * 1e3
     draw_text(image, margin, 10, f"{net}: WORST DROP {worst_mv:.1f} mV = {100 * worst_row[2] / SUPPLY:.2f}% AT "
-              f"{SCALE}x POWER, BUDGET {budget_mv:.1f} mV = {BUDGET_PCT:.0f}%")
+              f"{SCALE}x POWER, BUDGET {budget_mv:.1f} mV = {BUDGET_PCT:.1f}%")
     draw_text(image, margin, 36, "WHITE SQUARES: BUMP PADS, BLACK: SWITCHED REGION, MAGENTA: WORST PIN", size=1)
     bar_x = margin + width + 30
     bar_height = height - 40
@@ -218,7 +235,7 @@ def draw_map(path, net, rows, layout, worst_row):
     draw_box(image, bar_x - 1, top - 1, bar_x + 24, top + bar_height, (0, 0, 0))
     budget_y = top + int(round((1.0 - budget_mv / full_mv) * (bar_height - 1)))
     image[budget_y:budget_y + 2, bar_x - 6:bar_x + 30] = 0
-    draw_text(image, bar_x - 26, budget_y - 3, f"{BUDGET_PCT:.0f}%", size=1)
+    draw_text(image, bar_x - 26, budget_y - 3, f"{BUDGET_PCT:.1f}%", size=1)
     draw_text(image, bar_x - 4, top - 12, f"{full_mv:.1f} mV", size=1)
     draw_text(image, bar_x - 4, top + bar_height + 6, "0 mV", size=1)
     write_png(path, image)
@@ -254,12 +271,15 @@ def main():
         f"IR estimate of {args.database}",
         "",
         f"Static drop at {SCALE} times the estimated power, typical corner, {SUPPLY:.2f} V, against "
-        f"{BUDGET_PCT:.0f}% of the supply ({BUDGET_PCT / SCALE:.1f}% at the workload's own power).",
+        f"{BUDGET_PCT:.2f}% of the supply ({BUDGET_PCT / SCALE:.1f}% at the workload's own power).",
         "Cells: Liberty at TT with 0.2 transitions a core_clk cycle on every signal net and the SDC's clocks;",
-        "set banks 3.0 mW and reorder buffers 1.5 mW each. M8 and M9 at 0.01 kohm/um as sign-off takes them.",
-        "Each bump feeds the net's M9 straps under its 16 um pad.",
+        ("set banks 3.0 mW and reorder buffers 1.5 mW each." if MACRO_POWER == "spec" else
+         "macros at Liberty's power plus the adders of the specification's limits, as sign-off takes them.")
+        + " M8 and M9 at 0.01 kohm/um as sign-off takes them.",
+        "Each bump feeds the net's M9 straps under its 16 um pad at 1.6 um feed points"
+        + (" tiling each strap's overlap with the pad." if FEED == "overlap" else ", one a strap."),
         "",
-        f"{'rail':7} {'cells mW':>9} {'macros mW':>10} {'x1.25 mW':>9} {'bumps':>6} {'pins':>7} "
+        f"{'rail':7} {'cells mW':>9} {'macros mW':>10} {f'x{SCALE:g} mW':>9} {'bumps':>6} {'pins':>7} "
         f"{'pin mV':>7} {'grid mV':>8} {'worst %':>8} {'workload %':>11}  verdict  worst pin",
     ]
     passed = True

@@ -12,7 +12,7 @@ source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set supply 0.70
-set scale 1.25
+set scale [expr {[info exists ::env(IR_SCALE)] ? $::env(IR_SCALE) : 1.25}]
 set pad 16.0
 set pitch 50.0
 set nets {VDD VDD_SW VSS}
@@ -50,7 +50,18 @@ foreach name $nets {
 # Liberty's own power, so each instance is given the difference between its target and Liberty's.
 estimate_parasitics -placement
 set_power_activity -global -activity 0.2
-set macro_mw [dict create fakeram_256x64 3.0 fakeregfile_64x64 1.5]
+set macro_power [expr {[info exists ::env(IR_MACRO_POWER)] ? $::env(IR_MACRO_POWER) : "spec"}]
+if {$macro_power eq "spec"} {
+  set macro_mw [dict create fakeram_256x64 3.0 fakeregfile_64x64 1.5]
+  set macro_adders {}
+} elseif {$macro_power eq "liberty"} {
+  # Liberty's own figure plus the adders that sign-off takes from the specification's limits
+  set macro_mw {}
+  set macro_adders [expr {[info exists ::env(IR_MACRO_ADDERS)] ? $::env(IR_MACRO_ADDERS) : ""}]
+} else {
+  error "IR_MACRO_POWER must be spec or liberty, not $macro_power"
+}
+puts "ir_solve: macro power $macro_power, [format %.2f $scale] times the power"
 set corner [lindex [sta::scenes] 0]
 
 # Spread the switching power of each clock gate's output net over the gate's loads. Until the
@@ -97,6 +108,10 @@ foreach inst [$block getInsts] {
   set liberty_watts [expr {$sta_inst eq "NULL" ? 0.0 : [lindex [sta::instance_power $sta_inst $corner] 3]}]
   if {[dict exists $macro_mw $master]} {
     set watts [expr {[dict get $macro_mw $master] * 1e-3}]
+    set kind macros
+  } elseif {[[$inst getMaster] isBlock]} {
+    set adder [expr {[dict exists $macro_adders $master] ? [dict get $macro_adders $master] * 1e-3 : 0.0}]
+    set watts [expr {$liberty_watts + $adder}]
     set kind macros
   } else {
     set watts [expr {$liberty_watts + ([info exists moved([$inst getName])] ? $moved([$inst getName]) : 0.0)}]
@@ -164,6 +179,26 @@ set always_on_boxes [[odb::dbStringProperty_find $block always_on_boxes] getValu
 set table_boxes [region_boxes $block]
 set die [$block getDieArea]
 set bumps [dict create VDD {} VDD_SW {} VSS {}]
+set vss_phase [expr {[info exists ::env(IR_VSS_PHASE)] ? $::env(IR_VSS_PHASE) : 0}]
+
+# The reorder buffers' row lies between the bottom strip's sites and the next row of sites, and
+# in r25 drew its VDD_SW from one site at (100, 50), 30 to 50 um away. Each site column over the
+# row therefore takes VDD_SW in the row above it and VSS on the strip below it.
+set band_columns {}
+if {![info exists ::env(IR_BAND_SITES)] || $::env(IR_BAND_SITES) eq "1"} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+      set box [$inst getBBox]
+      for {set i 0} {$i * $pitch * $dbu <= [$die xMax]} {incr i} {
+        if {abs($i * $pitch * $dbu - ([$box xMin] + [$box xMax]) / 2.0) <= $pitch * $dbu / 2} {
+          lappend band_columns $i
+        }
+      }
+    }
+  }
+  set band_columns [lsort -integer -unique $band_columns]
+  puts "ir_solve: site columns over the reorder buffers: [lmap i $band_columns {expr {$i * $pitch}}] um"
+}
 for {set i 0} {$i * $pitch * $dbu <= [$die xMax]} {incr i} {
   for {set j 0} {$j * $pitch * $dbu <= [$die yMax]} {incr j} {
     set x [expr {$i * $pitch}]
@@ -174,12 +209,15 @@ for {set i 0} {$i * $pitch * $dbu <= [$die xMax]} {incr i} {
         set rail VDD
       }
     }
+    if {$rail eq "" && $i in $band_columns && $j <= 1} {
+      set rail [expr {$j == 0 ? "VSS" : "VDD_SW"}]
+    }
     if {$rail eq ""} {
       set site_supply [expr {[pad_overlap $x $y $always_on_boxes] > [pad_overlap $x $y $table_boxes] ? "VDD" : "VDD_SW"}]
       set powered [expr {[pad_overlap $x $y $straps($site_supply)] > 0}]
       set ground [expr {[pad_overlap $x $y $straps(VSS)] > 0}]
       if {$powered && $ground} {
-        set rail [expr {($i + $j) % 2 ? $site_supply : "VSS"}]
+        set rail [expr {($i + $j) % 2 == $vss_phase ? "VSS" : $site_supply}]
       } elseif {$powered} {
         set rail $site_supply
       } elseif {$ground} {
@@ -209,6 +247,21 @@ foreach blockage [$block getBlockages] {
 foreach box [region_boxes $block] {
   puts $layout [format "table %.3f %.3f %.3f %.3f" {*}$box]
 }
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    puts $layout [format "macro %s %.3f %.3f %.3f %.3f" [$inst getName] [expr {[$box xMin] / double($dbu)}] \
+      [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  }
+}
+# Feed points: 1.6 um squares on the M9 straps under each pad, as sign-off reads power.sources.
+# With IR_FEED = overlap (the default) they tile each strap's overlap with the pad, where the
+# pad's vias land; with IR_FEED = centre each strap gets one point at the middle of its overlap.
+set feed [expr {[info exists ::env(IR_FEED)] ? $::env(IR_FEED) : "overlap"}]
+if {$feed ni {overlap centre}} {
+  error "IR_FEED must be overlap or centre, not $feed"
+}
+set feed_size 1.6
 set sources [open $report_dir/ir_sources.toml w]
 foreach name $nets {
   set points {}
@@ -221,24 +274,31 @@ foreach name $nets {
       set right [expr {min($x2, $x + $pad / 2)}]
       set bottom [expr {max($y1, $y - $pad / 2)}]
       set top [expr {min($y2, $y + $pad / 2)}]
-      if {$right > $left && $top > $bottom} {
-        lappend points [format {["M9", %.3f, %.3f]} [expr {($left + $right) / 2}] [expr {($bottom + $top) / 2}]]
+      if {$right <= $left || $top <= $bottom} {
+        continue
+      }
+      set middle_x [expr {($left + $right) / 2}]
+      set count [expr {$feed eq "centre" ? 1 : max(1, int(floor(($top - $bottom) / $feed_size + 1e-6)))}]
+      set first [expr {($bottom + $top) / 2 - ($count - 1) * $feed_size / 2}]
+      for {set k 0} {$k < $count} {incr k} {
+        lappend points [list $middle_x [expr {$first + $k * $feed_size}]]
       }
     }
   }
-  puts $sources "sources.$name = \[[join $points {, }]\]"
-  puts "ir_solve: $name bumps [llength [dict get $bumps $name]]: [dict get $bumps $name]"
+  set feeds($name) $points
+  puts $sources "sources.$name = \[[join [lmap point $points {format {["M9", %.3f, %.3f]} {*}$point}] {, }]\]"
+  puts "ir_solve: $name bumps [llength [dict get $bumps $name]]: [dict get $bumps $name], [llength $points] feed points ($feed)"
 }
 close $sources
 close $layout
 
-# Solve each net at 1.25 times the power
+# Solve each net at the scaled power, fed at the same points as sign-off
 foreach name $nets {
   set volts [expr {$name eq "VSS" ? 0.0 : $supply}]
   set source_file $report_dir/ir_$name.vsrc
   set handle [open $source_file w]
-  foreach bump [dict get $bumps $name] {
-    puts $handle [format "%.3f, %.3f, %.3f, %.3f" {*}$bump $pad $volts]
+  foreach point $feeds($name) {
+    puts $handle [format "%.3f, %.3f, %.3f, %.3f" {*}$point $feed_size $volts]
   }
   close $handle
   set_pdnsim_net_voltage -net $name -voltage $volts
