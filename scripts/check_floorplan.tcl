@@ -110,8 +110,8 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-verdict utilization [expr {$utilization <= 54.0}] \
-  [format "%.1f%% of the L's %.0f um2 (cells and taps %.0f, macros %.0f; plan 54%%)" $utilization $core_area $cell_area $macro_area]
+verdict utilization [expr {abs($utilization - 54.0) <= 0.5}] \
+  [format "%.1f%% of the L's %.0f um2 (cells and taps %.0f, macros %.0f; plan 54%% within half a point)" $utilization $core_area $cell_area $macro_area]
 
 # Macros: halos, orientation and facing pairs around a shared pin channel
 set macros {}

@@ -30,13 +30,12 @@ proc on_row_pairs {value} {
 
 # Outline
 # The tools take no L-shaped die, so the die is the L's bounding box and a full placement and
-# routing blockage covers the notch. The L's core holds cells, taps and macros at 54% once routed.
-# Sized from run r10's routed design (cells and taps 13,943 um2, macros 6,554 um2): an L of
-# 38,477 um2 (53.3%) in a 45,288 um2 box at 1.62:1, fixed with the RTL freeze. The 50 um bump
-# grid sets the last step: the box is the smallest near 54% that keeps the ingress pocket's site
-# at (200, 100), below the notch (whose lower edge must stay at or above y = 100 um), and the
-# egress pocket's site at x = 250 um, right of the middle below the notch.
-set die_width 270.540
+# routing blockage covers the notch. The L's core holds cells, taps and macros at 54% once routed:
+# r25's routed design (cells and taps 13,864 um2, macros 6,554 um2) needs an L of 37,811 um2.
+# The height is the smallest that keeps the notch's lower edge at or above y = 100 um, so that
+# the ingress pocket's bump site (200, 100) stays below the notch on the 50 um bump grid, and the
+# width then sets the L: 266.004 um gives 37,818 um2 (54.0%) in a 44,529 um2 box at 1.59:1.
+set die_width 266.004
 set die_height 167.400
 set margin 1.080
 set core_right [expr {$margin + [on_sites [expr {$die_width - 2 * $margin}]]}]

@@ -34,16 +34,28 @@ add_pdn_stripe -grid table -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followp
 add_pdn_stripe -grid table -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid table -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid table -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid table -layer M7 -width 0.544 -spacing 0.6 -pitch 10.8 -offset 1.0
+# M7 at the always-on grid's pitch, so that each memory grid's M6 straps, which span 5.5 um of a
+# reorder buffer, cross a strap of each net wherever the buffer stands. At 10.8 um the shrunk
+# outline left reorder buffers 1 and 2 without one (PSM-0069 at r26's global placement), where
+# r25's happened to have them. The signals use 1.4% of M7 (r25's global route).
+add_pdn_stripe -grid table -layer M7 -width 0.544 -spacing 0.6 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid table -layers {M1 M2}
 add_pdn_connect -grid table -layers {M2 M5}
 add_pdn_connect -grid table -layers {M5 M6}
 # Space the V6 cuts for the deck's spacing rule, which pdngen's default arrays break
 add_pdn_connect -grid table -layers {M6 M7} -cut_pitch 0.078
 
-# Memory pins on M4 up to the switched grid's M5 straps
+# Memory grid
+# Each memory draws its current through its own M4 pins. With only the core grid's straps over it
+# (one VDD_SW M5 strap and one M7 strap over a reorder buffer), r25's IR estimate put 11 of the 27 mV
+# at reorder buffer 2 between its pins and the M7 strap. Straps five times as dense on M5 and twice
+# on M6 over the macros take that current up through about seven times the vias.
 define_pdn_grid -name memories -macro -cells $memory_masters -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid memories -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
+add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch 0.078
 
 # Always-on grid up to M7, dense enough that each 6.48 um strip holds a strap pair on M5 and M7
 define_pdn_grid -name always_on -voltage_domains $always_on_domains
