@@ -16,12 +16,13 @@ set dbu [$block getDbUnitsPerMicron]
 set_dont_use $dont_use_cells
 set_routing_layers -signal M2-M7 -clock M6-M7
 
-# Hold margin of the cell-adding repair: 0 ps, since the guard band on the input-capture registers
-# (below) already stands for the extraction's difference from sign-off there. With 15 ps every
-# endpoint within 15 ps of hold at FF takes buffers, and each net that they touch goes to the route
-# that follows, where on r19's routed database the guarded hold after the swaps missed at a single
-# endpoint (-11.4 ps, TNS -11.4 ps).
-set hold_margin 0
+# Hold target of the swaps and of the cell-adding repair. A top's flat timing reads hold inside a
+# block 4 to 6 ps worse than the block alone, so sign-off must leave 6 ps at every corner. r25's
+# swaps ended at 2.7 ps at SS, which sign-off read the same, and 3.1 ps at FF, which it read as
+# 4.3 ps, with the SS paths never swapped (the swaps looked at FF alone). 8 ps over this extraction
+# leaves 2 ps for its difference from sign-off. With 15 ps every endpoint within 15 ps of hold at FF
+# took buffers, and each net that they touched went to the route that followed (r19).
+set hold_margin 8
 
 set original_cells [dict create]
 foreach inst [$block getInsts] {
@@ -39,11 +40,10 @@ report_stage eco_guarded
 # no placement and no new wire, where any added cell costs a detailed route of the whole design
 # (r13e, t21). On r18's routed database (trial t23, whose margins were 0 ps in effect, see
 # failing_paths) 77 swaps took setup from -17.2 to +2.5 ps, and 31 took hold at FF, with the
-# guard band above, from -17.4 to -8.6 ps, in seconds. Setup takes a margin of 10 ps and hold
-# one of 5 ps, since sign-off read r18's setup 5.8 ps and its hold 2.8 ps worse than this
-# extraction.
+# guard band above, from -17.4 to -8.6 ps, in seconds. Setup takes a margin of 10 ps, since
+# sign-off read r18's setup 5.8 ps worse than this extraction, and hold the target above.
 set setup_swaps [swap_rounds $block setup 10 0 6]
-set hold_swaps [swap_rounds $block hold 5 10 4]
+set hold_swaps [swap_rounds $block hold $hold_margin 10 4]
 puts "threshold swaps: $setup_swaps for setup, $hold_swaps for hold"
 report_stage eco_swaps
 
@@ -93,7 +93,8 @@ proc slew_misses_within {limit margin} {
 set spread [port_clock_spread $block]
 set slew_misses [sta::max_slew_violation_count]
 set slew_near [slew_misses_within $slew_limit $slew_margin]
-set misses [expr {[worst slow max] < 0 || [worst fast min] < 0 || [worst slow min] < 0 || $slew_near > 0 || $spread > 45}]
+set hold_short [expr {[worst fast min] < $hold_margin || [worst slow min] < $hold_margin}]
+set misses [expr {[worst slow max] < 0 || $hold_short || $slew_near > 0 || $spread > 45}]
 set add_cells [expr {$misses && [info exists ::env(ECO_CELLS)] && $::env(ECO_CELLS) eq "1"}]
 if {$slew_misses > 0} {
   report_check_types -max_slew -violators > $build_dir/reports/eco_slew_misses.txt
@@ -274,7 +275,7 @@ if {$add_cells} {
   set changed [legalize_changes $block $masters]
   # Bound hold repair at 2% of the cells, twice the global route stage's bound; reaching the bound
   # (RSZ-0060) leaves the buffers in place
-  set hold_repaired [expr {[worst fast min] < 0 || [worst slow min] < 0}]
+  set hold_repaired [expr {[worst fast min] < $hold_margin || [worst slow min] < $hold_margin}]
   if {$hold_repaired} {
     if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 -verbose} message]} {
       puts "hold repair stopped: $message"

@@ -91,18 +91,27 @@ proc failing_paths {scene side limit count} {
 
 # Rounds of swaps: for setup, faster flavours on the paths under the margin at the slow corner,
 # each round kept only where hold at both corners stays at or above the floor (or no worse than
-# it was); for hold, slower flavours on the paths under the margin at the fast corner, each
+# it was); for hold, slower flavours on the paths under the margin at either corner, each
 # round kept only where setup at the slow corner stays at or above the floor. Returns the
 # number of swaps kept.
 proc swap_rounds {block check margin floor rounds} {
   if {$check eq "setup"} {
-    lassign {slow max 1} scene side direction
+    lassign {max 1} side direction
+    set scenes slow
   } else {
-    lassign {fast min -1} scene side direction
+    lassign {min -1} side direction
+    set scenes {fast slow}
   }
   set total 0
   for {set round 1} {$round <= $rounds} {incr round} {
-    lassign [failing_paths $scene $side $margin 500] count names
+    set count 0
+    set names {}
+    foreach scene $scenes {
+      lassign [failing_paths $scene $side $margin 500] scene_count scene_names
+      incr count $scene_count
+      lappend names {*}$scene_names
+    }
+    set names [lsort -unique $names]
     if {$count == 0} {
       break
     }
