@@ -110,8 +110,18 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-verdict utilization [expr {abs($utilization - 54.0) <= 0.5}] \
-  [format "%.1f%% of the L's %.0f um2 (cells and taps %.0f, macros %.0f; plan 54%% within half a point)" $utilization $core_area $cell_area $macro_area]
+# Judge the final database within half a point of the plan, and an earlier one only for overfilling,
+# since the clock tree and repair add cells after placement
+set stage [expr {[info exists ::env(FLOORPLAN_STAGE)] ? $::env(FLOORPLAN_STAGE) : ""}]
+if {$stage ni {"" global_place}} {
+  error "unknown FLOORPLAN_STAGE $stage (global_place or unset)"
+}
+set detail [format "%.1f%% of the L's %.0f um2 (cells and taps %.0f, macros %.0f" $utilization $core_area $cell_area $macro_area]
+if {$stage eq ""} {
+  verdict utilization [expr {abs($utilization - 54.0) <= 0.5}] "$detail; plan 54% within half a point)"
+} else {
+  verdict utilization [expr {$utilization <= 54.5}] "$detail; at most 54.5% before the tree)"
+}
 
 # Macros: halos, orientation and facing pairs around a shared pin channel
 set macros {}
@@ -196,10 +206,6 @@ foreach inst [$block getInsts] {
 # Global placement leaves cells overlapping the keep-outs, which detailed placement clears; that
 # stage's result is an item of its own (FLOORPLAN_STAGE=global_place, set by make floorplan-check),
 # so that a row listing it leaves the check of a legalized database whole.
-set stage [expr {[info exists ::env(FLOORPLAN_STAGE)] ? $::env(FLOORPLAN_STAGE) : ""}]
-if {$stage ni {"" global_place}} {
-  error "unknown FLOORPLAN_STAGE $stage (global_place or unset)"
-}
 verdict [expr {$stage eq "global_place" ? "keepouts_global_place" : "keepouts"}] [expr {$intruders == 0}] \
   "$intruders cells inside the notch or a macro's halo"
 
