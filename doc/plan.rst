@@ -250,32 +250,47 @@ bank, 1.5 mW per reorder buffer). Because the drop is linear in current, the
 limit at the workload's own power is 3% / 1.25 = 2.4%, which is the figure
 that sign-off checks.
 
-Bumps stand on a 50 um grid from the block origin, and each feeds the M9
-straps of its net under its 16 um pad. The pockets' sites feed VDD. Every
-other site feeds a supply or VSS in a checkerboard, VSS where its grid
-indices add up to an even number. The supply is VDD where most of the pad's
-area in the core lies over the always-on pockets and strips, which holds for
-the bottom strip's sites and the one on the strip along the notch's bottom
-edge, and ``VDD_SW`` elsewhere. Up to r20 the strips' sites fed ``VDD_SW``,
-so the bottom strip's VDD ran along one 1.6 um M8 strap between the left
-and egress pockets, and sign-off's worst VDD point was a clock buffer in
-that strip at (108.4, 7.3) um, 3.48% at the workload's power. With the
-strips' sites on VDD, the IR estimate on r20's final database at 1.25 times
-power reads VDD 1.92% (3.53% before), ``VDD_SW`` 2.12% (1.83%) and VSS
-1.97%.
+Bumps stand on a 50 um grid from the block origin. Each bump's 16 um pad
+lands on the M9 straps of its net that it overlaps, over the whole overlap,
+and sign-off's power sources are 1.6 um feed points that tile each such
+overlap. The pockets' sites feed VDD. The site columns over the reorder
+buffers' row feed ``VDD_SW`` in the row above it and VSS on the bottom
+strip below it. Every other site feeds a supply or VSS in a checkerboard,
+VSS where its grid indices add up to an even number. The supply is VDD where
+most of the pad's area in the core lies over the always-on pockets and
+strips, which holds for the bottom strip's sites and the one on the strip
+along the notch's bottom edge, and ``VDD_SW`` elsewhere. Up to r20 the
+strips' sites fed ``VDD_SW``, so the bottom strip's VDD ran along one
+1.6 um M8 strap between the left and egress pockets, and sign-off's worst
+VDD point was a clock buffer in that strip at (108.4, 7.3) um, 3.48% at the
+workload's power.
 
-.. list-table:: Bump sites (x, y in um from the block origin)
+The grid is M1 and M2 rails, M5 and M6 straps at 5.4 um, M7 straps at
+5.4 um (10.8 um up to r25), and the shared M8 and M9 mesh of 1.6 um straps
+on 2.7 um slots. Over each memory, a grid of its own takes the current up
+from the memory's M4 pins through M5 straps at 1.08 um and M6 straps at
+2.7 um. Up to r25 only the core grid's straps crossed a memory (one
+``VDD_SW`` M5 strap over a reorder buffer), and with one feed point at the
+middle of each strap under a pad, sign-off read 41.5 mV (5.94%) of
+``VDD_SW`` drop at reorder buffer 2 on r25's database with the kit's
+macro power. The IR estimate, fed in the same way, read 41.7 mV there, of
+which 17 to 20 mV lay between the feed points and the cells under bump
+(100, 50), 11 mV between the cells beside the buffer and the buffer, and
+the rest across the mesh. ``runs/r26_closure.rst`` gives the analysis.
+
+.. list-table:: Bump sites from r26 (x, y in um from the block origin)
    :header-rows: 1
 
    * - net
      - sites
    * - VDD
-     - (0, 50), (50, 0), (150, 0), (200, 100), (250, 0), (250, 100)
+     - (0, 50), (50, 0), (200, 0), (200, 100), (250, 0), (250, 100)
    * - ``VDD_SW``
-     - (0, 150), (50, 100), (100, 50), (100, 150), (150, 100), (200, 50)
+     - (0, 150), (50, 100), (100, 50), (100, 150), (150, 50), (150, 100),
+       (200, 50)
    * - VSS
      - (0, 0), (0, 100), (50, 50), (50, 150), (100, 0), (100, 100),
-       (150, 50), (150, 150), (200, 0), (250, 50)
+       (150, 0), (150, 150), (250, 50)
 
 Floorplan
 ---------
@@ -336,33 +351,35 @@ The floorplan script places the regions and macros from the data flow:
   ingress pocket and the RAM row (2,386 overflow in the first route). The
   row now sits beside that logic (from r12).
 
-.. list-table:: Floorplan as built (commit ``32dd41e``)
+.. list-table:: Floorplan as built (from run r26)
    :header-rows: 1
    :widths: 40 60
 
    * - item
      - value
    * - die (bounding box)
-     - 270.54 x 167.40 um (45,288 um2), 1.62:1; the L-shaped core is
-       38,477 um2
+     - 266.00 x 167.40 um (44,529 um2), 1.59:1; the L-shaped core is
+       37,827 um2
    * - notch
-     - from (180.36, 100.44) um to the upper-right corner, a third of the
+     - from (177.34, 100.44) um to the upper-right corner, a third of the
        width and 40% of the height
    * - bump sites of the always-on pockets
-     - left (0, 50), egress (250, 0), ingress (200, 100) um, on the 50 um
+     - left (0, 50), egress (200, 0), ingress (200, 100) um, on the 50 um
        grid from the block origin
    * - always-on strips
      - 6.48 um wide, along the bottom and right edges and both inner edges
        of the notch
    * - utilization
-     - 50.6% of the L-shaped core after global placement, cells, taps and
-       macros (r11)
+     - 51.5% of the L-shaped core after global placement, cells, taps and
+       macros (r26)
 
 The first outline (275.67 x 172.26 um) was sized from the first synthesis,
-allowing 24% cell-area growth. The frozen one is sized from r10's routed
-design (cells and taps 13,943 um2, macros 6,554 um2), which gives 53.3% of
-the L. The 50 um bump grid sets the last step: the box is the smallest near
-54% that keeps the ingress pocket's site at (200, 100) um below the notch
-(whose lower edge must stay at or above 100 um) and the egress pocket's site
-at x = 250 um, right of the middle below the notch. It is fixed with the
-RTL freeze.
+allowing 24% cell-area growth. The one frozen with the RTL (270.54 x
+167.40 um) was sized from r10's routed design and ended at 53.1% of the L in
+r20 to r25. From r26 the outline is sized from r25's routed design (cells
+and taps 13,864 um2, macros 6,554 um2) for 54%, which needs an L of
+37,811 um2. The height is the smallest that keeps the notch's lower edge at
+or above 100 um, so that the ingress pocket's site at (200, 100) um stays
+below the notch, and the width of 266.00 um then gives 54.0%. The egress
+pocket's site is the bottom site nearest the middle below the notch, at
+x = 200 um (250 um before r26).

@@ -1,0 +1,118 @@
+r26: IR on both rails, the outline at 54%, the gated chain ends and hold margin
+==============================================================================
+
+Why
+---
+
+The whole sign-off of r25 (``r25_whole``) ended SIGNOFF OPEN with IR the
+one open check, and four rows of the project's own checks stood in
+``signoff/pending``: IR, the exit criterion without ``scan_out[23:18]``,
+utilization at 53.1% of the L, and cells over the keep-outs after global
+placement. Hold stood at +2.7 ps at SS and +4.3 ps at FF, below the 6 ps
+that a top's flat timing takes away. The specification's limits then changed:
+a set bank counts its Liberty power plus 0.1 mW, a reorder buffer its
+Liberty power alone (5.6 mW), and the die may be at most 44,600 um2.
+
+IR: where the drop accrued
+--------------------------
+
+Sign-off's ``power`` and ``ir`` checks on r25's final database under the new
+limits (``signoff run --only power,ir``, out ``r25_ir_newlock``):
+
+.. code-block:: text
+
+   fail drop/VDD_SW: 5.9357 % (at most 2.4), 41.5 mV at u_table/g_reorder[2].u_reorder_lane/u_reorder_ram/u_ram (130.424, 23.664)
+   fail drop/VSS: 3.3577 % (at most 2.4), 23.5 mV at u_table/g_reorder[2].u_reorder_lane/u_reorder_ram/u_ram (130.424, 23.664)
+   pass drop/VDD: 1.879 % (at most 2.4), 13.2 mV at clkbuf_leaf_9_core_clk_regs (179.766, 160.65)
+   figures: power_mw=97.621
+
+The IR estimate (``scripts/ir_estimate``) was changed to feed the grid
+exactly as sign-off does, at 1.6 um points on the M9 straps, and to take the
+macros at Liberty's power plus the limits' adders (``IR_MACRO_POWER=liberty``)
+at the workload's scale (``IR_SCALE=1.0``). With r25's sources (one point at
+the middle of each strap under a pad, ``IR_FEED=centre``) it matches
+sign-off on the same database:
+
+.. list-table:: Calibration on r25's final database, at the workload's power with Liberty's macro power
+   :header-rows: 1
+
+   * - rail
+     - sign-off
+     - estimate
+   * - VDD
+     - 1.88%
+     - 1.54%
+   * - ``VDD_SW``
+     - 5.94%
+     - 5.95%
+   * - VSS
+     - 3.36%
+     - 3.01%
+
+The estimate's power was 99.6 mW (cells at 0.2 transitions a cycle),
+sign-off's 97.6 mW (the workload's activity). Along the path from bump
+(100, 50), the nearest ``VDD_SW`` site, to reorder buffer 2, the estimate's
+pin voltages give the drop at each step:
+
+.. list-table:: ``VDD_SW`` drop at the workload's power on r25's database (mV)
+   :header-rows: 1
+
+   * - point
+     - one feed point a strap
+     - feed points over the pad
+   * - cells under bump (100, 50)
+     - 16.8 to 19.8
+     - 2.9 to 3.9
+   * - cells at (115, 45), between the bump and the buffers
+     - 22.0 to 24.3
+     - 6.9 to 9.1
+   * - cells beside reorder buffer 2
+     - 30.4 to 30.8
+     - 15.6 to 16.0
+   * - reorder buffer 2's pins
+     - 41.7
+     - 26.9
+
+Three parts of about equal size made the drop:
+
+- Pad to M9: one 1.6 um point at the middle of each strap under a pad
+  carried each bump's current into the strap at one spot. A 16 um pad lands
+  on each strap over its whole 16 um overlap, so the sources now tile that
+  overlap (``IR_FEED=overlap``, the default), which takes 14 to 16 mV off.
+- The mesh between the bump and the buffers' row: the row lies between the
+  bottom strip's sites and the next row of sites, and drew its ``VDD_SW``
+  from the one site at (100, 50), 30 to 50 um away (12 to 13 mV).
+- The buffer's own connection: one ``VDD_SW`` M5 strap of 0.12 um and one
+  M7 strap crossed reorder buffer 2, so its 8 mA went up through about 18
+  vias and a thin strap (11 mV between the cells beside it and its pins).
+
+Fixes, each judged with the calibrated estimate on r25's database or on
+r26's placed one:
+
+.. list-table:: ``VDD_SW`` at the workload's power with Liberty's macro power
+   :header-rows: 1
+
+   * - grid
+     - database
+     - ``VDD_SW``
+   * - r25's (sign-off's sources)
+     - r25 final
+     - 5.95%
+   * - feed points over each pad
+     - r25 final
+     - 3.85%
+   * - and the site columns over the buffers' row: ``VDD_SW`` above, VSS on the strip below
+     - r25 final
+     - 3.01%
+   * - and the memory grid, M7 at 5.4 um, outline of 266.00 um
+     - r26 placed
+     - 2.02%
+
+The memory grid puts M5 straps at 1.08 um and M6 straps at 2.7 um over each
+memory, so that its current rises from its own M4 pins through about seven
+times the vias. The core grid's M7 went from 10.8 to 5.4 um, since at
+10.8 um the shrunk outline left reorder buffers 1 and 2 with no M7 strap of
+``VDD_SW`` across their memory grid (``PSM-0069`` at r26's first global
+placement); the signals use 1.4% of M7. On r26's placed database the drop
+at reorder buffer 1 is 14.1 mV, 8 mV of it at the cells beside it and 1 to
+2 mV at the cells under the bumps.
