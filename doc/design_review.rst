@@ -88,13 +88,17 @@ listed in ``design.json``.
      - Alternating ``VDD_SW`` and VSS bumps on a 50 um grid give about 4%
        drop, against 3% at 1.25 times power.
      - serious
-     - VDD takes at most a sixth of M8/M9 over the switched region, bumps
-       are fed across their pads, straps below M8 where needed.
-     - IR estimate on the placed design (``scripts/ir_estimate``, r05 and
-       r07) and on the final database (r22 and r24: every rail within 3% at
-       1.25 times power), then ``signoff`` ir (``r22_whole``, ``r24_whole``: VDD passes;
-       ``VDD_SW`` and VSS are read with the locked macro power, a pending
-       item)
+     - VDD takes at most a sixth of M8/M9 over the switched region, and each
+       bump is fed across its pad (from r26, sign-off's sources tile each
+       strap's overlap with the pad). From r26 a grid of its own takes each
+       memory's current up from its M4 pins, M7 straps stand at 5.4 um, and
+       the site columns over the reorder buffers' row feed ``VDD_SW`` above
+       it and VSS below it.
+     - IR estimate on the placed design (``scripts/ir_estimate``, r05, r07,
+       r26) and on the final database, calibrated against sign-off on r25's
+       (``VDD_SW`` 5.95% against 5.94%), then ``signoff`` ir (``r25_whole``:
+       ``VDD_SW`` 5.94% and VSS 3.36% at reorder buffer 2 with the kit's
+       macro power; r26: ``runs/r26_closure.rst``)
    * - DR11
      - Always-on cells in thin strips hold no bump site, so VDD is fed from
        one bump across hundreds of um.
@@ -102,9 +106,9 @@ listed in ``design.json``.
      - Always-on pockets of about 25 um square around bump sites, joined by
        strips and by VDD on M8/M9. Bump sites over the strips feed VDD or
        VSS (since r22; up to r20 the bottom strip's sites fed ``VDD_SW``).
-     - IR estimate on the placed design (r05, r07) and on the final
-       database (r22 and r24: VDD 1.92% at 1.25 times power), then ``signoff`` ir
-       (``r22_whole``, ``r24_whole``: VDD 1.88% against 2.4%)
+     - IR estimate on the placed design (r05, r07, r26) and on the final
+       database, then ``signoff`` ir (``r24_whole``, ``r25_whole``: VDD
+       1.88% against 2.4%; r26: ``runs/r26_closure.rst``)
    * - DR12
      - Sub-table 1's four banks and two channels need 87 um below a notch
        that leaves 77 um.
@@ -123,8 +127,10 @@ listed in ``design.json``.
      - An outline sized at synthesis ends at 56 to 62% after routing.
      - serious
      - The outline is sized for 54% of the routed design and fixed at RTL
-       freeze.
-     - ``scripts/check_floorplan`` on the placed and routed design
+       freeze. The frozen outline ended at 53.1% (r20 to r25), so from r26
+       it is sized from r25's routed design.
+     - ``scripts/check_floorplan`` on the placed and routed design (within
+       half a point of 54% on the final database from r26)
    * - DR15
      - BIST done clamped to 0: a start with the table off polls for ever.
      - minor
