@@ -70,13 +70,14 @@ close $file
 
 finish_routed_stage $block 5_4_eco
 
-# Swap flavours for hold on the route's own extraction, with the ECO's margins and guard band. The
-# route also moves wires beside the nets that it routes again: r22's sign-off missed hold at FF by
-# 2.8 ps on a shift path (u_loader read_valid[1] to c0[26]/SI) that met before its route. The
-# flavours share their layout, so the wires and the extraction stand.
+# Swap flavours for hold on the route's own extraction, up to the ECO's hold target of 8 ps and with
+# its guard band. The route also moves wires beside the nets that it routes again: r22's sign-off
+# missed hold at FF by 2.8 ps on a shift path (u_loader read_valid[1] to c0[26]/SI) that met before
+# its route. The flavours share their layout, so the wires and the extraction stand.
 guard_input_hold $block 15
-if {[worst fast min] < 0 || [worst slow min] < 0} {
-  set hold_swaps [swap_rounds $block hold 5 10 4]
+set hold_margin 8
+if {[worst fast min] < $hold_margin || [worst slow min] < $hold_margin} {
+  set hold_swaps [swap_rounds $block hold $hold_margin 10 4]
   puts "threshold swaps after the route: $hold_swaps for hold"
   report_stage eco_route_swaps
   write_db $build_dir/5_4_eco.odb.new
