@@ -8,48 +8,25 @@ a check covers it. Open sign-off items stand in ``signoff/pending``.
 Mutants
 -------
 
-Five of sign-off's 50 mutants survive the design's bench, and three
-survive both benches: with the power and isolation bench sign-off catches
-29 of 30 and 18 of 20 (the design's bench alone, which is what binds at a
-release, 90% of each). Each of the five was rebuilt as RTL and run through
-all eleven bench runs with a per-cycle signature of every output port. The
-power and isolation bench (``tests/power_isolation/``, an ``[[extra_bench]]``
-of three runs) watches the table clock gate, the isolation inverters and
-the clamps through probes bound into their kit cells, since only cells,
-macros and ports keep their names in the flattened netlist that the mutant
-check simulates.
-
-.. list-table::
-   :header-rows: 1
-
-   * - mutant
-     - change
-     - why the design's bench does not see it
-   * - 6
-     - bank 6's SRAM enabled on every cycle
-     - the extra reads are never sampled, and the ports are identical on every run; no rule of the specification limits SRAM enables
-   * - 12
-     - power-down skips three of the four reset cycles
-     - the only effect at the ports is ``pwr_req`` falling 4 cycles earlier (7 instead of 11 cycles after a bypass packet), and the ports fix no latency. Caught by the power and isolation bench (``sequence``, ``clamps``): the table clock stops 1 edge after the isolation enables rise, where the power-down table reset needs 4
-   * - 16
-     - clamp of switched chain end 14 left open
-     - in RTL the chain ends inside the table are tied to 0, so the clamp input is always 0. Caught by the power and isolation bench (``clamps``): with the table off it drives every clamp input to 1 and then to 0, and ``scan_out`` reads ``004000``
-   * - 92
-     - ``seen_low`` in ``u_bist_control`` toggles
-     - identical ports on every run: a BIST run cannot start while the table's done is still 1
-   * - 99
-     - ``seen_low`` inverted
-     - done rises one core cycle later at the end of a run of about 2,600 cycles, read through the synchronized TAP; the specification says only that done rises when the run ends, so no bench holds its cycle
+Sign-off's mutant check draws 30 mutants from the whole design and 20 from
+its control logic. The design's bench, which is what binds at a release,
+catches 27 of 30 and 19 of 20; with the power and isolation bench
+(``tests/power_isolation/``, an ``[[extra_bench]]``) it catches 29 of 30 and
+19 of 20. Mutants 6 and 92 survive both benches and change no port, and 16
+and 25 survive the design's bench only, since the RTL ties the data inputs
+of the clamp and of the scan gate that they change to 0. Each survivor, its
+change and the reasoning or the run behind it are in ``runs/mutants.rst``.
+The runs that compare a survivor's ports with the unchanged design's over
+11,294 cycles covered loads, power cycles and BIST but no lookups.
 
 Power and isolation bench
 -------------------------
 
 The power and isolation bench holds the reset lengths of the power
-handshake as lower bounds, because the table reset has no name in the
-flattened netlist. An RTL-only build shows exactly 4 table-clock edges of
-reset at power-down, but 17 at power-up, where the interface
-specification's handshake section says 16 and its resets table says at
-least 16. The RTL was left as it is.
+handshake as lower bounds (17 table-clock edges at power-up, 4 at
+power-down), because the table reset has no name in the flattened netlist.
+The design's bench holds them exactly through the sequence lengths that the
+interface specification gives.
 
 Flow and ECO
 ------------
@@ -67,18 +44,22 @@ routed database where sign-off read +4.3 ps, was not studied further.
 ``make test`` places by wire length alone, so its floorplan and chain checks
 and ``signoff --early`` judge a placement that differs from the flow's; the
 flow's own final database gets the floorplan and chain checks in ``make
-signoff``. The flow's placement asks for the timing-driven mode, but in r19
-and r20 its reweighting never ran (no timing-driven iteration in their
-logs); the cause was not read.
+signoff``. Up to r26 the flow's placement asked for the timing-driven
+mode, but its reweighting never ran: with the routability mode the placer
+runs no timing-driven iteration between its routability snapshot and its
+routability check, where the 40% threshold fell. Run at 29% on r25's
+placement it left detailed placement's setup slack worse (+0.6 ps against
++2.6 ps), so the placement leaves the mode out. Its reweighting reported a
+worst slack of -7 ns, whose source was not found.
 
 Checks of the placed and routed design
 --------------------------------------
 
-Up to r25 the exit criterion leaves out ``scan_out[23:18]``, whose
-always-on chains end on data registers without reset. The RTL now gates
-those ends with ``scan_mode`` (``u_scan_gate``, commit ``52b0290``), so
-they read 0 outside scan mode, but no final netlist has been built and
-checked with the gates yet. The floorplan check's
+Up to r25 the exit criterion left out ``scan_out[23:18]``, whose
+always-on chains end on data registers without reset. From r26 the RTL
+gates those ends with ``scan_mode`` (``u_scan_gate``), so they read 0
+outside scan mode, and the exit criterion checks every ``scan_out`` bit.
+The floorplan check's
 keep-out item after global placement (``make floorplan-check``,
 ``keepouts_global_place``) misses, listed in ``signoff/pending``: 99 cells on
 keep-outs in the flow's global placement (r20, r25), which detailed
@@ -97,6 +78,26 @@ buffers' outputs cut), and counts 24 chains on r18's detailed placement; it
 checks chain length and domain only. The chain check, which also checks
 each chain's clock and its end, is the one that holds the chains of a
 routed design.
+
+IR drop
+-------
+
+Sign-off and the IR estimate both read static drop from PSM, fed at 1.6 um
+points on the M9 straps. The points tile each strap's overlap with its
+bump's 16 um pad, which assumes that the chip's pad lands on every strap of
+its net with vias over the whole overlap. With one point at the middle of
+each overlap, as up to r25, the drop read 14 to 16 mV more at reorder
+buffer 2. The estimate matched sign-off's ``VDD_SW`` figure on r25's
+database (5.95% against 5.94%) but read VDD 18% and VSS 10% lower, since it
+takes 0.2 transitions a cycle on every net where sign-off takes the
+workload's activity. PSM gives a memory's drop at one point, the middle of
+its supply pins, and the estimate's maps fill the memory's box with it.
+That the current enters the grid at the memory's own pins rests on the
+drop beside and at the reorder buffers (16 and 27 mV at buffer 2 on r25's
+grid, 8 and 14 mV at buffer 1 on r26's placed database with the memory
+grid), not on the solver's source. The macro power is Liberty's (5.6 mW
+for a reorder buffer, where the requirements count 1.5 mW) plus the
+limits' adders, so both figures are estimates.
 
 Held-data assertion
 -------------------
