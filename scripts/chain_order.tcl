@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] .. flow scripts scan.tcl]
 set script_name chain_order
 source [file join [file dirname [info script]] read_database.tcl]
 set order_file [expr {[info exists ::env(CHAIN_ORDER)] ? $::env(CHAIN_ORDER) : "$project_dir/build/views/inlist_filter_chains.txt"}]
-set run [source_name CHAIN_RUN]
+set run [source_name CHAIN_RUN CHAIN_DB]
 
 # Read the database
 set block [read_database CHAIN_DB]

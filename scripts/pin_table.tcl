@@ -3,7 +3,7 @@
 set script_name pin_table
 source [file join [file dirname [info script]] read_database.tcl]
 set table [expr {[info exists ::env(PIN_TABLE)] ? $::env(PIN_TABLE) : "$project_dir/doc/pin_table.rst"}]
-set run [source_name PIN_RUN]
+set run [source_name PIN_RUN PIN_DB]
 
 # Read the database
 set block [read_database PIN_DB]
