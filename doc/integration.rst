@@ -8,18 +8,22 @@ always-on ``VDD`` and ``VDD_SW``, which the chip power manager switches for
 the set table. This page tells you how to place, supply, clock, constrain
 and test the block in the chip's top.
 
-Figures of the layout, timing and IR drop come from run r25, the run of
-record until the next whole run replaces it. Each such figure names r25 in
-its table's title or beside it, so that you can find and renew them
-together. The tables of the outline and the pins are generated from the
-final database and need no renewal by hand.
+The geometry on this page (outline, pins, bump sites and power grid) is
+r26's, while the figures of clock insertion and skew, worst slack, IR drop,
+power and scan chain lengths are r25's until r26's sign-off exists. Each
+such figure names r25 in its table's title or beside it, so that you can
+find and renew them together. The tables of the outline and the pins are
+generated from r26's placed database, whose pins are final because no stage
+after the power grid moves a pin.
 
 Hand-off views
 --------------
 
 ``make views`` builds the views from the final database into
 ``build/views/``. The abstract and the timing models are committed in
-``views/``.
+``views/``. Until r26's final database exists, both the built and the
+committed views are r25's, whose abstract is 270.540 um wide, so take the
+outline and the pins from the tables on this page.
 
 .. list-table::
    :header-rows: 1
@@ -88,12 +92,13 @@ routing track at the outline: M4 on vertical edges, M5 on horizontal ones.
 The tables below give each edge's pins, and buses as ranges in bit order
 with their first and last positions. The LEF holds every pin's exact shape.
 ``make pin-table`` writes these tables and the outline's again from the
-final database (``scripts/pin_table.tcl``).
+final database (``scripts/pin_table.tcl``), and the first line of the
+generated file names the run and the database they come from.
 
-The egress pins sit on the bottom edge around the egress pocket. The TAP,
-power handshake, clock and reset pins sit on the left edge at the left
-pocket, with the scan pins above them. What each port does is given in the
-interface specification, section Ports.
+The egress pins sit on the bottom edge, centred under the egress pocket's
+bump site at (200, 0). The TAP, power handshake, clock and reset pins sit on
+the left edge at the left pocket, with the scan pins above them. What each
+port does is given in the interface specification, section Ports.
 
 .. include:: pin_table.rst
    :start-after: .. signal pins by edge
@@ -109,12 +114,18 @@ no power switch. The chip power manager switches ``VDD_SW`` outside the
 block and answers the block's requests on ``pwr_req`` and ``pwr_ack``.
 
 Every M9 strap of the three nets is a supply pin (see the supply pins under
-Pins). The block was designed and analysed for bumps on a 50 um grid from
-its origin, each feeding the M9 straps of its net under its 16 um pad. Put a
-bump of the named net at every site below, or the IR figures of this page do
-not hold.
+Pins). Below the M8 and M9 mesh, M5, M6 and M7 straps at 5.4 um take the
+current down to the M1 and M2 rails, and over each memory a denser grid of
+its own (M5 straps at 1.08 um, M6 at 2.7 um) takes it to the memory's M4
+pins.
 
-.. list-table:: Bump sites of the r25 outline (x, y in um from the block origin)
+The block is designed for bumps on a 50 um grid from its origin. Put a bump
+of the named net at every site below, and land its 16 um pad on the M9
+straps of that net under it over the whole overlap. Sign-off feeds the grid
+at 1.6 um points that tile those overlaps, so a pad that reaches only part
+of a strap leaves the block with more drop than sign-off reads.
+
+.. list-table:: Bump sites of the r26 outline (x, y in um from the block origin)
    :header-rows: 1
    :widths: 12 38 50
 
@@ -122,21 +133,22 @@ not hold.
      - sites
      - feeds
    * - ``VDD``
-     - (0, 50), (250, 0), (200, 100)
+     - (0, 50), (200, 0), (200, 100)
      - the left pocket (TAP register, sequencer, reset synchronizer), the
        egress pocket (egress, bypass merge) and the ingress pocket (ingress,
        configuration decoder)
    * - ``VDD``
-     - (50, 0), (150, 0), (250, 100)
+     - (50, 0), (250, 0), (250, 100)
      - the always-on strips along the bottom edge and along the notch's
        bottom edge
    * - ``VDD_SW``
-     - (0, 150), (50, 100), (100, 50), (100, 150), (150, 100), (200, 50)
+     - (0, 150), (50, 100), (100, 50), (100, 150), (150, 50), (150, 100),
+       (200, 50)
      - the switched region: lanes, replay queues, arbiters, loader, BIST and
        the 12 memories
    * - ``VSS``
      - (0, 0), (0, 100), (50, 50), (50, 150), (100, 0), (100, 100),
-       (150, 50), (150, 150), (200, 0), (250, 50)
+       (150, 0), (150, 150), (250, 50)
      - both domains
 
 Power-manager handshake
@@ -291,6 +303,9 @@ the bump sites. The drop of the top's own path to those bumps (package,
 bumps and the chip grid) adds to them, so the chip shares out its budget of
 3% at 1.25 times the workload's power between its own path and the block.
 On the estimate below the block leaves you about 0.9% of ``VDD_SW``.
+These figures are r25's. They were read with r25's bump sites, which
+differ from r26's at (150, 0), (150, 50) and (200, 0), and with one feed
+point at the middle of each strap under a pad.
 
 .. list-table:: Static IR drop of r25
    :header-rows: 1
@@ -343,10 +358,10 @@ All TAP ports have 8 ns outside the block.
 
 To run memory BIST, shift a 1 into bit 0 and pass Update-DR. Then capture
 and read until bit 0 (done) is 1, and read the fail flags of the 12 memories
-in the same capture. A run takes about 2,600 ``core_clk`` cycles. It powers
-the table up if it is off, and the loaded list is invalid afterwards. The
-field of every bit and the rules of the start bit are in the interface
-specification, sections Test-data register and Memory BIST.
+in the same capture. A run powers the table up if it is off, and the loaded
+list is invalid afterwards. The field of every bit, the rules of the start
+bit and the exact length of a run are in the interface specification,
+sections Test-data register and Memory BIST.
 
 Scan chains
 ~~~~~~~~~~~
@@ -384,11 +399,12 @@ input, so a bit is inverted at every flop. The chain order file
 ``build/views/inlist_filter_chains.txt`` lists each chain's flops from
 ``scan_in`` to ``scan_out`` with that parity (``make chain-order``).
 
-The ends of chains 0 to 17 pass isolation clamps with off value 0. The ends
-of chains 18 to 23 pass AND gates on ``scan_mode`` in the committed RTL, so
-they read 0 outside scan mode. r25's database predates those gates, and
-there ``scan_out[23:18]`` show the last flops of their chains outside scan
-mode.
+The ends of chains 0 to 17 pass isolation clamps with off value 0, and the
+ends of chains 18 to 23 pass AND gates with ``scan_mode`` (``u_scan_gate``).
+Every bit of ``scan_out`` is therefore 0 outside scan mode, whether the
+table is powered or not, as the interface specification, section Ports,
+describes. r26 is the first run with the gates, so in r25's netlist
+``scan_out[23:18]`` still show the last flops of their chains.
 
 Resets
 ------
@@ -417,14 +433,13 @@ The block is not signed off. Its open items stand in ``signoff/pending``:
 
 * IR drop of ``VDD_SW`` and ``VSS`` at sign-off, with r25's macro power
   (table above).
-* Utilization of 53.1% of the L against the 54% the outline was sized for.
-* At global placement 99 cells still overlap the notch or a macro halo, which
-  detailed placement clears.
+* Utilization of 53.1% of the L on r25's final database, against the 54%
+  that r26's smaller outline is sized for.
+* At r25's global placement 99 cells still overlapped the notch or a macro
+  halo, which detailed placement cleared.
 * The four-state run with the table unknown has left out
-  ``scan_out[23:18]`` until the gates of the committed RTL reach a final
-  netlist.
+  ``scan_out[23:18]`` up to r25, whose netlist has no gates on them. r26's
+  final netlist is the first that can include them.
 
-The specification's goal for the die is at most 44,600 um2, and r25's
-bounding box is 45,288 um2. The next run shrinks the outline, so the outline,
-the pins and possibly the bump sites change with it. Take the pin tables and
-the LEF of that run, not those of r25.
+The specification's goal for the die is at most 44,600 um2. r26's bounding
+box is within it (see the outline table), where r25's was 45,288 um2.
