@@ -276,6 +276,10 @@ if {$add_cells} {
   # Bound hold repair at 2% of the cells, twice the global route stage's bound; reaching the bound
   # (RSZ-0060) leaves the buffers in place
   set hold_repaired [expr {[worst fast min] < $hold_margin || [worst slow min] < $hold_margin}]
+  set legal_masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set legal_masters [$inst getName] [[$inst getMaster] getName]
+  }
   if {$hold_repaired} {
     if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2 -verbose} message]} {
       puts "hold repair stopped: $message"
@@ -283,12 +287,10 @@ if {$add_cells} {
   }
   # Legalize again only the hold buffers, after a hold repair: on r20 a second legalization of the
   # two slew buffers that the first had placed, with nothing new to place, ran in OpenDP's annealing
-  # of the region's group for over 20 minutes without an end (runs/r20_eco_cells_stall.txt)
+  # of the region's group for over 20 minutes without an end (runs/r20_eco_cells_stall.txt). The
+  # cells as they stood before the hold repair tell the buffers apart; taken after it (up to r26's
+  # first ECO) they left both of r26's hold buffers off the site grid (DPL-0006).
   if {$hold_repaired} {
-    set legal_masters [dict create]
-    foreach inst [$block getInsts] {
-      dict set legal_masters [$inst getName] [[$inst getMaster] getName]
-    }
     set changed [dict merge $changed [legalize_changes $block $legal_masters]]
   }
   check_placement -verbose
