@@ -290,9 +290,10 @@ if {$region ne "NULL"} {
     set member [expr {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]}]
     # The RTL's cells under u_table belong to the switched domain. A cell that repair adds takes
     # its name from the net that it splits, so one named under u_table may drive always-on loads
-    # and rightly stand outside (r18: two rebuffer cells of reorder lane 1 in the bottom strip);
-    # added cells are judged by their group and place alone.
-    set added [regexp {/(rebuffer|wire|load_slew|hold|split|clkbuf|clkload|delaybuf|input|output)\d+$} [$inst getName]]
+    # and rightly stand outside (r18: two rebuffer cells of reorder lane 1 in the bottom strip;
+    # r26: the tree's seven delay buffers ahead of the loader's c0 clock gate, named after the clock,
+    # in the always-on strip along the notch); added cells are judged by their group and place alone.
+    set added [regexp {/(rebuffer|wire|load_slew|hold|split|clkbuf|clkload|delaybuf|input|output)(\d+|_\d+_\w+)$} [$inst getName]]
     if {[string match {u_table/*} [$inst getName]] && !$added && !$member} {
       incr outside
     } elseif {$member && !$inside} {
