@@ -116,3 +116,75 @@ times the vias. The core grid's M7 went from 10.8 to 5.4 um, since at
 placement); the signals use 1.4% of M7. On r26's placed database the drop
 at reorder buffer 1 is 14.1 mV, 8 mV of it at the cells beside it and 1 to
 2 mV at the cells under the bumps.
+
+Other changes
+-------------
+
+- Outline: 266.004 x 167.400 um (44,529 um2 box, 1.59:1), sized from r25's
+  routed areas for 54% of the L. The height stays, since the notch's lower
+  edge must stay at or above 100 um, and the egress pocket's site moves to
+  (200, 0), the bottom site nearest the middle below the notch.
+- Exit criterion: the RTL gates the always-on chain ends with ``scan_mode``
+  (``u_scan_gate``), stitching ends those chains on the gates' data inputs,
+  and ``tests/exit/exit_tb.sv`` checks every ``scan_out`` bit.
+- Hold: the ECO swaps flavours up to 8 ps of hold on both corners (r25's
+  swaps looked at FF alone and stopped at 5 ps there), adds cells below it,
+  and the ECO route swaps again up to 8 ps on its own extraction.
+- The ECO's second legalization, after a hold repair, took the cells to
+  leave alone from the design as it stood after the repair, so it moved
+  nothing and left r26's two hold buffers off the site grid:
+
+  .. code-block:: text
+
+     [WARNING DPL-0006] Site aligned check failed (2).
+      hold13942
+      hold13943
+     [ERROR DPL-0033] detailed placement checks failed.
+
+  It now takes them from before the hold repair (``b8e015f``), and the
+  stage was run again. No earlier run had needed that path.
+- Floorplan check: utilization within half a point of 54% on the final
+  database. The domain item counted the tree's seven delay buffers ahead of
+  the loader's ``c0`` clock gate (``u_table/u_loader/u_c0_gate/delaybuf_N_core_clk``)
+  as switched cells outside the region. In r26 they stand in the always-on
+  strip along the notch as always-on cells (r25 placed them inside the
+  region), so the item now judges them by group and place, as it does other
+  added cells (``a1a75ef``).
+
+Run
+---
+
+r26 is every stage from synthesis in a new build folder, the front end at
+``b344f81`` with the grid of ``2349a3c``, the back end from ``2349a3c``, the
+ECO stages again at ``b8e015f``, at 8 threads.
+
+.. list-table:: Stages of r26
+   :header-rows: 1
+
+   * - stage
+     - time (s)
+     - result
+   * - synthesis, floorplan, power grid
+     - 180, 23, 64
+     - ``u_scan_gate`` kept (6 AND2 cells), 70,807 switched cells
+   * - global placement
+     - 436
+     - WNS -360.0 ps before repair (r25 -376.7), 104 cells on keep-outs
+   * - detailed placement
+     - 763
+     - WNS -1.7 ps after repair, 51.5% of the L
+   * - clock tree
+     - 1,244
+     - setup 0.0 ps, hold -65.5 ps at FF with the input guard band, +4.8 ps at SS
+   * - first and second global route
+     - 157, 2,065
+     - overflow 0; setup +22.2 ps, hold +8.2 ps at FF and +16.6 ps at SS (r25: +19.4, -13.8, +18.2)
+   * - detailed route
+     - 5,469
+     - markers 30,608, 4,899, 3,833, 142, 0; peak 36.0 GB
+   * - ECO repair
+     - 879
+     - 265 hold swaps, 2 hold buffers, 16 slew fixes, 18 cells, 66 nets to route
+   * - ECO route and finish
+     - 2,575, 47
+     - markers 605, 40, 18, 0; setup +14.9 ps, hold +8.2 ps at FF, +11.0 ps at SS, 0 slew misses

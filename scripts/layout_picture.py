@@ -16,10 +16,10 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 
-# Hide the power grid layers above M7
+# Hide the power grid layers from M7 up, whose straps cover the view
 for layer in view.each_layer():
     name = layer.source
-    if any(tag in name for tag in ("M8", "M9", "V7", "V8")):
+    if any(tag in name for tag in ("M7", "M8", "M9", "V6", "V7", "V8")):
         layer.visible = False
 
 view.zoom_fit()
