@@ -34,25 +34,25 @@ echo "$(1) $${seconds%.*} s at $(BACKEND_THREADS) threads, peak $$(( kilobytes /
 endef
 
 $(FLOW_BUILD)/hash/cts: $(FLOW_BUILD)/hash/detail_place FORCE
-	$(call update_hash,$< flow/scripts/cts.tcl flow/scripts/backend.tcl flow/scripts/domains.tcl flow/scripts/constraints.tcl,)
+	$(call update_hash,$< flow/scripts/cts.tcl flow/scripts/stage.tcl flow/scripts/backend.tcl flow/scripts/domains.tcl flow/scripts/constraints.tcl,)
 
 $(FLOW_BUILD)/hash/first_route: $(FLOW_BUILD)/hash/cts FORCE
-	$(call update_hash,$< flow/scripts/first_route.tcl flow/scripts/route_settings.tcl flow/scripts/backend.tcl flow/scripts/constraints.tcl,)
+	$(call update_hash,$< flow/scripts/first_route.tcl flow/scripts/stage.tcl flow/scripts/route_settings.tcl flow/scripts/backend.tcl flow/scripts/constraints.tcl,)
 
 $(FLOW_BUILD)/hash/global_route: $(FLOW_BUILD)/hash/first_route FORCE
-	$(call update_hash,$< flow/scripts/global_route.tcl flow/scripts/route_settings.tcl flow/scripts/backend.tcl flow/scripts/domains.tcl flow/scripts/constraints.tcl,)
+	$(call update_hash,$< flow/scripts/global_route.tcl flow/scripts/stage.tcl flow/scripts/route_settings.tcl flow/scripts/backend.tcl flow/scripts/domains.tcl flow/scripts/constraints.tcl,)
 
 $(FLOW_BUILD)/hash/detail_route: $(FLOW_BUILD)/hash/global_route FORCE
-	$(call update_hash,$< flow/scripts/detail_route.tcl flow/scripts/routed_end.tcl flow/scripts/backend.tcl flow/scripts/constraints.tcl,$(BACKEND_THREADS))
+	$(call update_hash,$< flow/scripts/detail_route.tcl flow/scripts/stage.tcl flow/scripts/routed_end.tcl flow/scripts/backend.tcl flow/scripts/constraints.tcl,$(BACKEND_THREADS))
 
 $(FLOW_BUILD)/hash/eco: $(FLOW_BUILD)/hash/detail_route FORCE
-	$(call update_hash,$< flow/scripts/eco.tcl flow/scripts/swaps.tcl flow/scripts/routed_end.tcl flow/scripts/backend.tcl flow/scripts/domains.tcl flow/scripts/constraints.tcl,$(ECO_CELLS))
+	$(call update_hash,$< flow/scripts/eco.tcl flow/scripts/stage.tcl flow/scripts/swaps.tcl flow/scripts/routed_end.tcl flow/scripts/backend.tcl flow/scripts/domains.tcl flow/scripts/constraints.tcl,$(ECO_CELLS))
 
 $(FLOW_BUILD)/hash/eco_route: $(FLOW_BUILD)/hash/eco FORCE
-	$(call update_hash,$< flow/scripts/eco_route.tcl flow/scripts/swaps.tcl flow/eco_no_access.txt,$(BACKEND_THREADS))
+	$(call update_hash,$< flow/scripts/eco_route.tcl flow/scripts/stage.tcl flow/scripts/swaps.tcl flow/eco_no_access.txt,$(BACKEND_THREADS))
 
 $(FLOW_BUILD)/hash/finish: $(FLOW_BUILD)/hash/eco_route FORCE
-	$(call update_hash,$< flow/scripts/finish.tcl,)
+	$(call update_hash,$< flow/scripts/finish.tcl flow/scripts/stage.tcl,)
 
 # Clock tree and timing repair
 cts: $(CTS_DB)

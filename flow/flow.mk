@@ -49,10 +49,10 @@ $(FLOW_BUILD)/hash/pdn: $(FLOW_BUILD)/hash/floorplan FORCE
 	$(call update_hash,$< flow/scripts/pdn.tcl,)
 
 $(FLOW_BUILD)/hash/global_place: $(FLOW_BUILD)/hash/pdn FORCE
-	$(call update_hash,$< flow/scripts/global_place.tcl flow/scripts/constraints.tcl,quick $(PLACE_QUICK))
+	$(call update_hash,$< flow/scripts/global_place.tcl flow/scripts/stage.tcl flow/scripts/constraints.tcl,quick $(PLACE_QUICK))
 
 $(FLOW_BUILD)/hash/detail_place: $(FLOW_BUILD)/hash/global_place FORCE
-	$(call update_hash,$< flow/scripts/detail_place.tcl flow/scripts/constraints.tcl,)
+	$(call update_hash,$< flow/scripts/detail_place.tcl flow/scripts/stage.tcl flow/scripts/constraints.tcl,)
 
 # Synthesis by OpenROAD-flow-scripts. Its two steps are goals of one make with no rule between
 # them, so that make runs with one job: under make test's jobs it started the second before the first

@@ -242,14 +242,15 @@ foreach bterm [$block getBTerms] {
 verdict pin_sides [expr {[llength $misplaced] == 0}] \
   "[llength [$block getBTerms]] ports[expr {[llength $misplaced] ? ", off their edge: [lrange $misplaced 0 9]" : ""}]"
 
-# Signals on M1 to M7: pins, the database's routing layers and the flow's settings
+# Signals on M1 to M7: pins, the database's routing layers and the flow's settings (set_routing_layers,
+# or the option -routing_layers of open_stage in flow/scripts/stage.tcl)
 set max_level [$block getMaxRoutingLayer]
 set settings {}
 foreach script [glob $project_dir/flow/scripts/*.tcl] {
   set handle [open $script]
   set text [read $handle]
   close $handle
-  foreach {match layers} [regexp -all -inline {set_routing_layers\s+-signal\s+(\S+)} $text] {
+  foreach {match layers} [regexp -all -inline {(?:set_routing_layers|-routing_layers)\s+\{?-signal\s+(\S+)} $text] {
     lappend settings $layers
   }
 }

@@ -1,12 +1,10 @@
 # Flow checks on the placed design
 
-source [file join [file dirname [info script]] setup.tcl]
-
+source [file join [file dirname [info script]] stage.tcl]
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_dir/4_1_global_place.odb"}]
 set mode $::env(CHECK_MODE)
 set sdc_dir [expr {[info exists ::env(CHECK_SDC_DIR)] ? $::env(CHECK_SDC_DIR) : "$project_dir/constraints"}]
-read_db $database
-set block [ord::get_db_block]
+open_stage $database
 set failures {}
 puts "checking $mode on $database"
 

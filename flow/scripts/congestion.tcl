@@ -1,14 +1,8 @@
 # Global route of the placed design for its congestion
 
-source [file join [file dirname [info script]] setup.tcl]
-
+source [file join [file dirname [info script]] stage.tcl]
 set database [expr {[info exists ::env(CONGESTION_DB)] ? $::env(CONGESTION_DB) : "$build_dir/4_2_detail_place.odb"}]
-read_db $database
-source [file join [file dirname [info script]] constraints.tcl]
-read_implementation_constraints
-source $platform_dir/setRC.tcl
-set block [ord::get_db_block]
-set_routing_layers -signal M2-M7 -clock M4-M7
+open_stage $database -constraints implementation -routing_layers {-signal M2-M7 -clock M4-M7}
 set_global_routing_layer_adjustment M2-M7 0.25
 
 # Route globally and keep going past overflow, to see where it lies
@@ -20,7 +14,6 @@ report_wns
 # Write the macro outlines for the congestion picture, which is drawn from the report's markers:
 # the GUI's congestion heat map stays empty in a session without the GUI
 set boxes [open $build_dir/reports/macro_boxes.txt w]
-set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]

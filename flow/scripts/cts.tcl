@@ -1,17 +1,8 @@
 # Clock tree
 
-source [file join [file dirname [info script]] setup.tcl]
-source [file join [file dirname [info script]] domains.tcl]
-source [file join [file dirname [info script]] constraints.tcl]
-source [file join [file dirname [info script]] backend.tcl]
-
-read_db $build_dir/4_2_detail_place.odb
-read_implementation_constraints
-source $platform_dir/setRC.tcl
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set_dont_use $dont_use_cells
-set_routing_layers -signal M2-M7 -clock M4-M7
+source [file join [file dirname [info script]] stage.tcl]
+open_stage $build_dir/4_2_detail_place.odb -sources {backend} -constraints implementation -dont_use \
+  -routing_layers {-signal M2-M7 -clock M4-M7}
 
 # The platform's clock wire is 51 ohm/um; a tree on M5 sees 19
 set_wire_rc -clock -layer M5
@@ -26,10 +17,7 @@ set memory_tap_reach 100.0
 
 set hold_margin 10
 
-set original_cells [dict create]
-foreach inst [$block getInsts] {
-  dict set original_cells [$inst getName] 1
-}
+set original_cells [instance_names $block]
 
 # Take the SRAM clock pins off the tree, so that the tree builder balances only the registers
 set memory_pins {}
@@ -321,8 +309,7 @@ move_into_domains $block
 legalize $block 5_1_cts
 check_placement -verbose
 connect_supplies $block
-write_db $build_dir/5_1_cts.odb.new
-file rename -force $build_dir/5_1_cts.odb.new $build_dir/5_1_cts.odb
+write_stage_db $build_dir/5_1_cts.odb
 
 # Report
 estimate_parasitics -placement

@@ -1,16 +1,7 @@
 # Detailed placement
 
-source [file join [file dirname [info script]] setup.tcl]
-
-read_db $build_dir/4_1_global_place.odb
-source [file join [file dirname [info script]] constraints.tcl]
-read_implementation_constraints
-source $platform_dir/setRC.tcl
-set block [ord::get_db_block]
-set_dont_use $dont_use_cells
-set_routing_layers -signal M2-M7 -clock M4-M7
-
-source [file join [file dirname [info script]] domains.tcl]
+source [file join [file dirname [info script]] stage.tcl]
+open_stage $build_dir/4_1_global_place.odb -constraints implementation -dont_use -routing_layers {-signal M2-M7 -clock M4-M7}
 
 # Legalize within each domain's rows
 detailed_placement
@@ -35,5 +26,4 @@ report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout capacitance slew} > $build_dir/reports/detail_place_timing.txt
 
-write_db $build_dir/4_2_detail_place.odb.new
-file rename -force $build_dir/4_2_detail_place.odb.new $build_dir/4_2_detail_place.odb
+write_stage_db $build_dir/4_2_detail_place.odb

@@ -1,15 +1,7 @@
 # Detailed route
 
-source [file join [file dirname [info script]] setup.tcl]
-source [file join [file dirname [info script]] constraints.tcl]
-source [file join [file dirname [info script]] backend.tcl]
-source [file join [file dirname [info script]] routed_end.tcl]
-
-read_db $build_dir/5_2_global_route.odb
-set ::clock_tree_built 1
-read_implementation_constraints
-source $platform_dir/setRC.tcl
-set block [ord::get_db_block]
+source [file join [file dirname [info script]] stage.tcl]
+open_stage $build_dir/5_2_global_route.odb -sources {backend routed_end} -clock_tree_built -constraints implementation
 
 # Route on the global route's layers. In r10, from a global route with 1,252 overflow, each
 # round took 40 to 50 minutes at 8 threads; from r12 on the global route has none, so the rounds
@@ -17,8 +9,7 @@ set block [ord::get_db_block]
 # that a route that does not converge still ends with a database for the ECO stage and sign-off.
 detailed_route -droute_end_iter 7 -save_guide_updates -verbose 1 \
   -output_drc $build_dir/reports/detail_route_drc.rpt
-write_db $build_dir/5_3_detail_route.odb.new
-file rename -force $build_dir/5_3_detail_route.odb.new $build_dir/5_3_detail_route.odb
+write_stage_db $build_dir/5_3_detail_route.odb
 set violations [detailed_route_num_drvs]
 puts "router violations after detailed route: $violations"
 set file [open $build_dir/reports/detail_route_violations.txt w]

@@ -1,20 +1,8 @@
 # Timing ECO on the routed design, first part: repair. The second part (eco_route.tcl) routes it.
 
-source [file join [file dirname [info script]] setup.tcl]
-source [file join [file dirname [info script]] constraints.tcl]
-source [file join [file dirname [info script]] domains.tcl]
-source [file join [file dirname [info script]] backend.tcl]
-source [file join [file dirname [info script]] routed_end.tcl]
-source [file join [file dirname [info script]] swaps.tcl]
-
-read_db $build_dir/5_3_detail_route.odb
-set ::clock_tree_built 1
-read_implementation_constraints
-source $platform_dir/setRC.tcl
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set_dont_use $dont_use_cells
-set_routing_layers -signal M2-M7 -clock M6-M7
+source [file join [file dirname [info script]] stage.tcl]
+open_stage $build_dir/5_3_detail_route.odb -sources {backend routed_end swaps} -clock_tree_built -constraints implementation \
+  -dont_use -routing_layers {-signal M2-M7 -clock M6-M7}
 
 # Hold margin of the cell-adding repair: 0 ps, since the guard band on the input-capture registers
 # (below) already stands for the extraction's difference from sign-off there. With 15 ps every
@@ -23,10 +11,7 @@ set_routing_layers -signal M2-M7 -clock M6-M7
 # endpoint (-11.4 ps, TNS -11.4 ps).
 set hold_margin 0
 
-set original_cells [dict create]
-foreach inst [$block getInsts] {
-  dict set original_cells [$inst getName] 1
-}
+set original_cells [instance_names $block]
 
 # Start from the routed design's extracted timing
 read_spef $build_dir/5_3_detail_route.spef
@@ -329,6 +314,5 @@ close $file
 set file [open $build_dir/reports/eco_rerouted_nets.txt w]
 puts $file [dict size $touched]
 close $file
-write_db $build_dir/5_4_1_eco_repair.odb.new
-file rename -force $build_dir/5_4_1_eco_repair.odb.new $build_dir/5_4_1_eco_repair.odb
+write_stage_db $build_dir/5_4_1_eco_repair.odb
 report_stage eco_repair

@@ -1,18 +1,8 @@
 # Timing ECO on the routed design, second part: route the repaired design (eco.tcl) and finish it
 
-source [file join [file dirname [info script]] setup.tcl]
-source [file join [file dirname [info script]] constraints.tcl]
-source [file join [file dirname [info script]] backend.tcl]
-source [file join [file dirname [info script]] routed_end.tcl]
-source [file join [file dirname [info script]] swaps.tcl]
-
-read_db $build_dir/5_4_1_eco_repair.odb
-set ::clock_tree_built 1
-read_implementation_constraints
-source $platform_dir/setRC.tcl
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set_routing_layers -signal M2-M7 -clock M6-M7
+source [file join [file dirname [info script]] stage.tcl]
+open_stage $build_dir/5_4_1_eco_repair.odb -sources {backend routed_end swaps} -clock_tree_built -constraints implementation \
+  -routing_layers {-signal M2-M7 -clock M6-M7}
 
 # Pins that an earlier attempt found without an access point (DRT-1231, listed by the stage's
 # recipe from its log, after those of flow/eco_no_access.txt): their nets were not rerouted by the
@@ -79,8 +69,7 @@ if {[worst fast min] < 0 || [worst slow min] < 0} {
   set hold_swaps [swap_rounds $block hold 5 10 4]
   puts "threshold swaps after the route: $hold_swaps for hold"
   report_stage eco_route_swaps
-  write_db $build_dir/5_4_eco.odb.new
-  file rename -force $build_dir/5_4_eco.odb.new $build_dir/5_4_eco.odb
+  write_stage_db $build_dir/5_4_eco.odb
 }
 set original_cells [dict create]
 set file [open $build_dir/reports/eco_original_cells.txt]

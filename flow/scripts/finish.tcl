@@ -1,13 +1,10 @@
 # Final database, DEF, netlist and GDS
 
-source [file join [file dirname [info script]] setup.tcl]
-
-read_db $build_dir/5_4_eco.odb
-set block [ord::get_db_block]
+source [file join [file dirname [info script]] stage.tcl]
+open_stage $build_dir/5_4_eco.odb
 
 # Database and DEF
-write_db $build_dir/6_final.odb.new
-file rename -force $build_dir/6_final.odb.new $build_dir/6_final.odb
+write_stage_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def
 
 # Netlist without taps and fill

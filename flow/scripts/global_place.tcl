@@ -1,16 +1,7 @@
 # Global placement
 
-source [file join [file dirname [info script]] setup.tcl]
-
-read_db $build_dir/3_pdn.odb
-source [file join [file dirname [info script]] constraints.tcl]
-read_implementation_constraints
-source $platform_dir/setRC.tcl
-set block [ord::get_db_block]
-set_dont_use $dont_use_cells
-set_routing_layers -signal M2-M7 -clock M4-M7
-
-source [file join [file dirname [info script]] domains.tcl]
+source [file join [file dirname [info script]] stage.tcl]
+open_stage $build_dir/3_pdn.odb -constraints implementation -dont_use -routing_layers {-signal M2-M7 -clock M4-M7}
 
 # Remember the synthesized cells, to put the ones that the flow adds into domains later
 remember_cells $block
@@ -350,5 +341,4 @@ foreach net {VDD VDD_SW VSS} {
   check_power_grid -net $net -floorplanning
 }
 
-write_db $build_dir/4_1_global_place.odb.new
-file rename -force $build_dir/4_1_global_place.odb.new $build_dir/4_1_global_place.odb
+write_stage_db $build_dir/4_1_global_place.odb

@@ -1,28 +1,14 @@
 # Global route
 
-source [file join [file dirname [info script]] setup.tcl]
-source [file join [file dirname [info script]] constraints.tcl]
-source [file join [file dirname [info script]] domains.tcl]
-source [file join [file dirname [info script]] backend.tcl]
-
-read_db $build_dir/5_2_1_first_route.odb
-set ::clock_tree_built 1
-read_implementation_constraints
-source $platform_dir/setRC.tcl
-set block [ord::get_db_block]
-set tech [[ord::get_db] getTech]
-set dbu [$block getDbUnitsPerMicron]
-set_dont_use $dont_use_cells
+source [file join [file dirname [info script]] stage.tcl]
+open_stage $build_dir/5_2_1_first_route.odb -sources {backend} -clock_tree_built -constraints implementation -dont_use
 
 # Hold margin for what the detailed route and sign-off's extraction take away: r18 met hold at
 # this stage with 10 ps (+2.9 ps at FF after the second route) and sign-off read -8.5 ps at FF on
 # three scan shift paths (the loader's matrix0 into a replay queue's scan input)
 set hold_margin 15
 
-set original_cells [dict create]
-foreach inst [$block getInsts] {
-  dict set original_cells [$inst getName] 1
-}
+set original_cells [instance_names $block]
 
 source [file join [file dirname [info script]] route_settings.tcl]
 
@@ -87,8 +73,7 @@ if {$slew_misses > 0} {
   estimate_parasitics -global_routing
   puts "slew misses after the repair: [sta::max_slew_violation_count]"
 }
-write_db $build_dir/5_2_global_route.odb.new
-file rename -force $build_dir/5_2_global_route.odb.new $build_dir/5_2_global_route.odb
+write_stage_db $build_dir/5_2_global_route.odb
 
 # Guide length of the request and grant nets by layer, in microns
 set by_layer [dict create]

@@ -1,12 +1,9 @@
 # Timing of one mode at the slow corner
 
-source [file join [file dirname [info script]] setup.tcl]
-
+source [file join [file dirname [info script]] stage.tcl]
 set mode $::env(TIMING_MODE)
 set database [expr {[info exists ::env(TIMING_DB)] ? $::env(TIMING_DB) : "$build_dir/4_2_detail_place.odb"}]
-read_db $database
-read_sdc $project_dir/constraints/$mode.sdc
-source $platform_dir/setRC.tcl
+open_stage $database -constraints $project_dir/constraints/$mode.sdc
 estimate_parasitics -placement
 
 # Summary and the worst paths

@@ -8,8 +8,7 @@ proc finish_routed_stage {block stage} {
   global build_dir platform_dir
   filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
   connect_supplies $block
-  write_db $build_dir/$stage.odb.new
-  file rename -force $build_dir/$stage.odb.new $build_dir/$stage.odb
+  write_stage_db $build_dir/$stage.odb
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $build_dir/$stage.spef
   read_spef $build_dir/$stage.spef
