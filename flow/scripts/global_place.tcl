@@ -171,26 +171,109 @@ estimate_parasitics -placement
 repair_design
 assign_added_cells $block
 
-# Bring every cell into its own domain and off the macros' keep-outs. A cell on a keep-out moves
-# to the nearest side of it. A cell outside its domain goes to the nearest 5.4 um bin of its
+# Bring every cell into its own domain and off the keep-outs: the macros with their halos and the
+# hard placement blockages (the notch, and the halos again, blocked by the floorplan). A cell
+# whose box overlaps a keep-out moves to the nearest side where its whole box is clear of every
+# keep-out. A cell outside its domain goes to the nearest 5.4 um bin of its
 # domain's rows that has room, as does the overflow of a bin fuller than its rows: the placer
 # fences a region by its bounding box, so switched cells land in the always-on pockets, and
 # moving them to the nearest edge would pile them up beyond the legalizer's reach. Since the
 # switched cells are placed a second time inside their region (above), few cells move here.
-proc spread_into_domains {block} {
-  set dbu [$block getDbUnitsPerMicron]
-  set bin [expr {round(5.4 * $dbu)}]
-  set fill 0.85
-  set table_boxes [region_boxes $block]
+#
+# Up to r25 the keep-outs were the macros' halos alone and the test was a cell's centre: the
+# placer honours the blockages only by density, so 99 cells were left overlapping the notch (41)
+# or a halo (58) by up to 0.7 um with their centres outside (117 with PLACE_QUICK), which detailed
+# placement cleared (floorplan check keepouts_global_place). On r25's power grid the box test leaves
+# none in either placement, for 130 um less wire (PLACE_QUICK=0) and the same WNS.
+proc keepout_boxes {block} {
   set keepouts {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
       set box [$inst getBBox]
       set halo [$inst getHalo]
-      set margin [expr {$halo eq "NULL" ? 0 : [$halo xMin]}]
-      lappend keepouts [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+      if {$halo eq "NULL"} {
+        lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      } else {
+        lappend keepouts [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+          [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+      }
     }
   }
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      set box [$blockage getBBox]
+      lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $keepouts
+}
+
+# The keep-outs that a box {x1 y1 x2 y2} overlaps
+proc overlapped_keepouts {box keepouts} {
+  lassign $box x1 y1 x2 y2
+  set found {}
+  foreach keepout $keepouts {
+    lassign $keepout kx1 ky1 kx2 ky2
+    if {$x1 < $kx2 && $x2 > $kx1 && $y1 < $ky2 && $y2 > $ky1} {
+      lappend found $keepout
+    }
+  }
+  return $found
+}
+
+# Nearest lower left corner for a box {x1 y1 x2 y2} off every keep-out, inside the core and with its
+# centre in its domain, or "" when none is found: the sides of the keep-outs that it overlaps, and
+# from there once more where halos abut
+proc clear_of_keepouts {box keepouts core table_boxes in_table dbu} {
+  lassign $box x1 y1 x2 y2
+  set dx [expr {$x2 - $x1}]
+  set dy [expr {$y2 - $y1}]
+  lassign $core cx1 cy1 cx2 cy2
+  set tried [dict create]
+  set candidates [list [list $x1 $y1]]
+  set best ""
+  for {set level 0} {$level < 2 && $best eq ""} {incr level} {
+    set next {}
+    foreach candidate $candidates {
+      lassign $candidate px py
+      foreach keepout [overlapped_keepouts [list $px $py [expr {$px + $dx}] [expr {$py + $dy}]] $keepouts] {
+        lassign $keepout kx1 ky1 kx2 ky2
+        foreach point [list [list [expr {$kx1 - $dx}] $py] [list $kx2 $py] [list $px [expr {$ky1 - $dy}]] [list $px $ky2]] {
+          if {[dict exists $tried $point]} {
+            continue
+          }
+          dict set tried $point 1
+          lappend next $point
+          lassign $point nx ny
+          if {$nx < $cx1 || $ny < $cy1 || $nx + $dx > $cx2 || $ny + $dy > $cy2} {
+            continue
+          }
+          if {[llength [overlapped_keepouts [list $nx $ny [expr {$nx + $dx}] [expr {$ny + $dy}]] $keepouts]]} {
+            continue
+          }
+          if {[inside_point [expr {($nx + $dx / 2.0) / $dbu}] [expr {($ny + $dy / 2.0) / $dbu}] $table_boxes] != $in_table} {
+            continue
+          }
+          set distance [expr {abs($nx - $x1) + abs($ny - $y1)}]
+          if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $nx $ny]
+          }
+        }
+      }
+    }
+    set candidates $next
+  }
+  return [lrange $best 1 2]
+}
+
+proc spread_into_domains {block} {
+  set dbu [$block getDbUnitsPerMicron]
+  set bin [expr {round(5.4 * $dbu)}]
+  set fill 0.85
+  set table_boxes [region_boxes $block]
+  set keepouts [keepout_boxes $block]
+  set core_rect [$block getCoreArea]
+  set core [list [$core_rect xMin] [$core_rect yMin] [$core_rect xMax] [$core_rect yMax]]
 
   # Room and row pieces per bin and domain
   foreach row [$block getRows] {
@@ -207,7 +290,7 @@ proc spread_into_domains {block} {
       }
       set key "$domain,$bx,$by"
       set room($key) [expr {([info exists room($key)] ? $room($key) : 0) + ($x2 - $x1) * double([$box dy])}]
-      lappend pieces($key) [list $x1 $x2 [expr {([$box yMin] + [$box yMax]) / 2}]]
+      lappend pieces($key) [list $x1 $x2 [expr {([$box yMin] + [$box yMax]) / 2}] [$box xMin] [$box xMax]]
     }
   }
 
@@ -225,28 +308,17 @@ proc spread_into_domains {block} {
     set area [expr {double([$box getDX]) * [$box getDY]}]
     set stray [expr {[inside_point [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $table_boxes] != ($domain eq "TABLE")}]
 
-    # Nudge a cell in its own domain off a macro's keep-out to the nearest side
-    foreach keepout $keepouts {
-      lassign $keepout kx1 ky1 kx2 ky2
-      if {$stray || $x <= $kx1 || $x >= $kx2 || $y <= $ky1 || $y >= $ky2} {
-        continue
-      }
-      set half_x [expr {[$box getDX] / 2}]
-      set half_y [expr {[$box getDY] / 2}]
-      set sides [lsort -real -index 0 [list [list [expr {$x - $kx1}] [expr {$kx1 - $half_x}] $y] \
-        [list [expr {$kx2 - $x}] [expr {$kx2 + $half_x}] $y] [list [expr {$y - $ky1}] $x [expr {$ky1 - $half_y}]] \
-        [list [expr {$ky2 - $y}] $x [expr {$ky2 + $half_y}]]]]
-      set stray 1
-      foreach side $sides {
-        lassign $side distance nx ny
-        if {[inside_point [expr {$nx / double($dbu)}] [expr {$ny / double($dbu)}] $table_boxes] == ($domain eq "TABLE")} {
-          $inst setLocation [expr {$nx - $half_x}] [expr {$ny - $half_y}]
-          set x $nx
-          set y $ny
-          set stray 0
-          incr nudged
-          break
-        }
+    # Nudge a cell in its own domain whose box overlaps a keep-out to the nearest side clear of all
+    set cell_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {!$stray && [llength [overlapped_keepouts $cell_box $keepouts]]} {
+      set point [clear_of_keepouts $cell_box $keepouts $core $table_boxes [expr {$domain eq "TABLE"}] $dbu]
+      if {$point eq ""} {
+        set stray 1
+      } else {
+        $inst setLocation {*}$point
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        incr nudged
       }
     }
     if {$stray} {
@@ -313,17 +385,20 @@ proc spread_into_domains {block} {
     }
     set pick [expr {rand() * $total}]
     foreach piece $pieces($found) {
-      lassign $piece x1 x2 py
+      lassign $piece x1 x2 py row_x1 row_x2
       if {$pick <= $x2 - $x1} {
         break
       }
       set pick [expr {$pick - ($x2 - $x1)}]
     }
+    # The whole box within its row, whose ends stop at the keep-outs
     set box [$inst getBBox]
-    $inst setLocation [expr {round($x1 + $pick - [$box getDX] / 2.0)}] [expr {round($py - [$box getDY] / 2.0)}]
+    set px [expr {round($x1 + $pick - [$box getDX] / 2.0)}]
+    set px [expr {max($row_x1, min($px, $row_x2 - [$box getDX]))}]
+    $inst setLocation $px [expr {round($py - [$box getDY] / 2.0)}]
     dict incr moved $domain
   }
-  puts "spread into their domains: [dict get $moved TABLE] switched and [dict get $moved AON] always-on cells of [llength $movers]; $nudged nudged off macro keep-outs"
+  puts "spread into their domains: [dict get $moved TABLE] switched and [dict get $moved AON] always-on cells of [llength $movers]; $nudged nudged off keep-outs"
 }
 spread_into_domains $block
 

@@ -279,9 +279,15 @@ logs); the cause was not read.
 Other gaps: the exit criterion leaves out `scan_out[23:18]`, whose
 always-on chains end on data registers without reset. The floorplan check's
 keep-out item after global placement (`make floorplan-check`,
-`keepouts_global_place`) misses, listed in `signoff/pending`: 99 cells on
-keep-outs in the flow's global placement (r20, r25), which detailed
-placement clears. Up to r24 the same row also stood against the final
+`keepouts_global_place`) missed up to r25, listed in `signoff/pending`: 99
+cells on keep-outs in the flow's global placement (r20, r25), 117 in
+`make test`'s, which detailed placement cleared. The move into the domains
+(`spread_into_domains` in `flow/scripts/global_place.tcl`) now tests each
+cell's whole box against the halos and the hard blockages (the notch)
+instead of its centre, and the item passes on both placements of r25's
+power grid (0 cells; global placement's WNS unchanged, its wire length 130
+um shorter, the detailed placement's worst slack +2.6 ps for +2.3 ps); the
+row is gone from `signoff/pending`. Up to r24 the same row also stood against the final
 database's `keepouts` item, so `make own-checks` failed that item on r20's,
 r22's and r24's final databases though no cell was on a keep-out; since
 `f50180b` the two are separate items, and the check passes whole on r24's
