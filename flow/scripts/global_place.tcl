@@ -78,19 +78,31 @@ split_static_inputs $block {scan_en scan_mode}
 # with the design's highest pin density there; r13's global route used 80 to 99% of that column
 # and its detailed route left 1,850 of 2,606 markers in it. 0.58 spreads the same cells further.
 #
-# PLACE_QUICK = 1 (make test, see Makefile) places by wire length alone, without the timing and
-# routability modes. The routability mode's rounds of congestion estimates took over half of this
-# stage's 6.5 minutes in r19. The timing mode's reweighting, due at 40% overflow, ran in neither
-# placement of r19 or r20 (their logs show no timing-driven iteration, the cause not read); without
-# the routability mode it ran a virtual repair of the whole design in each placement, at 200 s each
-# (profile of 410ab6e, 6 threads).
+# PLACE_QUICK = 1 (make test, see Makefile) places by wire length alone, without the routability
+# mode, whose rounds of congestion estimates took over half of this stage's 6.5 minutes in r19.
+#
+# No timing-driven mode. Up to r25 the placement asked for it (-timing_driven, reweighting due at
+# 40% overflow), and it never ran (r19, r20, r25: no "Timing-driven iteration" line, "Total
+# timing-driven delta area: 0.00"). With the routability mode, gpl runs no timing-driven iteration
+# from its routability snapshot (60% overflow here) until the overflow is below its routability
+# check (30%), since it keeps the two modes apart (OpenROAD issue 5301), and its threshold test,
+# which comes first, marks the 40% as done all the same: the 40% fell inside that window in both
+# placements. The regions are not the cause (their known gaps, OpenROAD issues 8144 and 8838, are in
+# the cells that a non-virtual repair adds): without the routability mode the 40% ran ("Timing-driven
+# iteration 1/1, virtual: true" at overflow 0.392 and 0.393, in the placement with two regions and
+# in the switched cells' own), and with it a threshold of 29% ran after the routability rounds
+# (overflow 0.284 in both). That run did not pay: on r25's power grid, against the same flow
+# without it, global placement took 638 s instead of 380, its wire length fell by 0.06% (616,690
+# against 617,071 um) but its WNS went from -376.7 to -389.4 ps, detailed placement's WNS before
+# repair from -387.0 to -401.9 ps, and its worst setup slack after repair from +2.6 to +0.6 ps (hold
+# +8.4 to +7.6 ps). Each reweighting saw a worst slack of -7 ns ("Timing-driven: worst slack
+# -7e-09"), against which the core's paths near -0.4 ns get little weight.
 proc place_cells {} {
   if {[info exists ::env(PLACE_QUICK)] && $::env(PLACE_QUICK) eq "1"} {
     puts "global placement by wire length alone (PLACE_QUICK)"
     global_placement -keep_resize_below_overflow 0 -density 0.58 -max_phi_coef 1.04
   } else {
-    global_placement -timing_driven -routability_driven -timing_driven_net_reweight_overflow {40} \
-      -keep_resize_below_overflow 0 -density 0.58 -max_phi_coef 1.04
+    global_placement -routability_driven -keep_resize_below_overflow 0 -density 0.58 -max_phi_coef 1.04
   }
 }
 place_cells

@@ -272,9 +272,16 @@ routed database where sign-off read +4.3 ps, was not studied further.
 `make test` places by wire length alone, so its floorplan and chain checks
 and `signoff --early` judge a placement that differs from the flow's; the
 flow's own final database gets the floorplan and chain checks in `make
-signoff`. The flow's placement asks for the timing-driven mode, but in r19
-and r20 its reweighting never ran (no timing-driven iteration in their
-logs); the cause was not read.
+signoff`. Up to r25 the flow's placement asked for the timing-driven mode, but in
+r19, r20 and r25 its reweighting never ran (no timing-driven iteration in
+their logs): with the routability mode gpl runs no timing-driven iteration
+between its routability snapshot (60% overflow) and its routability check
+(30%), and the 40% threshold, which fell in between, was used up there.
+Moved to 29% it ran in both placements, but on r25's power grid it cost
+4.3 minutes and left detailed placement's WNS before repair 15 ps worse
+(-401.9 against -387.0 ps) and its final setup slack +0.6 ps against +2.6;
+the placement now leaves the timing-driven mode out, with the reasons in
+`flow/scripts/global_place.tcl`.
 
 Other gaps: the exit criterion leaves out `scan_out[23:18]`, whose
 always-on chains end on data registers without reset. The floorplan check's
