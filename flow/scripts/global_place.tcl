@@ -1,16 +1,7 @@
 # Global placement
 
-source [file join [file dirname [info script]] setup.tcl]
-
-read_db $build_dir/3_pdn.odb
-source [file join [file dirname [info script]] constraints.tcl]
-read_implementation_constraints
-source $platform_dir/setRC.tcl
-set block [ord::get_db_block]
-set_dont_use $dont_use_cells
-set_routing_layers -signal M2-M7 -clock M4-M7
-
-source [file join [file dirname [info script]] domains.tcl]
+source [file join [file dirname [info script]] stage.tcl]
+open_stage $build_dir/3_pdn.odb -constraints implementation -dont_use -routing_layers {-signal M2-M7 -clock M4-M7}
 
 # Remember the synthesized cells, to put the ones that the flow adds into domains later
 remember_cells $block
@@ -87,19 +78,31 @@ split_static_inputs $block {scan_en scan_mode}
 # with the design's highest pin density there; r13's global route used 80 to 99% of that column
 # and its detailed route left 1,850 of 2,606 markers in it. 0.58 spreads the same cells further.
 #
-# PLACE_QUICK = 1 (make test, see Makefile) places by wire length alone, without the timing and
-# routability modes. The routability mode's rounds of congestion estimates took over half of this
-# stage's 6.5 minutes in r19. The timing mode's reweighting, due at 40% overflow, ran in neither
-# placement of r19 or r20 (their logs show no timing-driven iteration, the cause not read); without
-# the routability mode it ran a virtual repair of the whole design in each placement, at 200 s each
-# (profile of 410ab6e, 6 threads).
+# PLACE_QUICK = 1 (make test, see Makefile) places by wire length alone, without the routability
+# mode, whose rounds of congestion estimates took over half of this stage's 6.5 minutes in r19.
+#
+# No timing-driven mode. Up to r25 the placement asked for it (-timing_driven, reweighting due at
+# 40% overflow), and it never ran (r19, r20, r25: no "Timing-driven iteration" line, "Total
+# timing-driven delta area: 0.00"). With the routability mode, gpl runs no timing-driven iteration
+# from its routability snapshot (60% overflow here) until the overflow is below its routability
+# check (30%), since it keeps the two modes apart (OpenROAD issue 5301), and its threshold test,
+# which comes first, marks the 40% as done all the same: the 40% fell inside that window in both
+# placements. The regions are not the cause (their known gaps, OpenROAD issues 8144 and 8838, are in
+# the cells that a non-virtual repair adds): without the routability mode the 40% ran ("Timing-driven
+# iteration 1/1, virtual: true" at overflow 0.392 and 0.393, in the placement with two regions and
+# in the switched cells' own), and with it a threshold of 29% ran after the routability rounds
+# (overflow 0.284 in both). That run did not pay: on r25's power grid, against the same flow
+# without it, global placement took 638 s instead of 380, its wire length fell by 0.06% (616,690
+# against 617,071 um) but its WNS went from -376.7 to -389.4 ps, detailed placement's WNS before
+# repair from -387.0 to -401.9 ps, and its worst setup slack after repair from +2.6 to +0.6 ps (hold
+# +8.4 to +7.6 ps). Each reweighting saw a worst slack of -7 ns ("Timing-driven: worst slack
+# -7e-09"), against which the core's paths near -0.4 ns get little weight.
 proc place_cells {} {
   if {[info exists ::env(PLACE_QUICK)] && $::env(PLACE_QUICK) eq "1"} {
     puts "global placement by wire length alone (PLACE_QUICK)"
     global_placement -keep_resize_below_overflow 0 -density 0.58 -max_phi_coef 1.04
   } else {
-    global_placement -timing_driven -routability_driven -timing_driven_net_reweight_overflow {40} \
-      -keep_resize_below_overflow 0 -density 0.58 -max_phi_coef 1.04
+    global_placement -routability_driven -keep_resize_below_overflow 0 -density 0.58 -max_phi_coef 1.04
   }
 }
 place_cells
@@ -180,26 +183,109 @@ estimate_parasitics -placement
 repair_design
 assign_added_cells $block
 
-# Bring every cell into its own domain and off the macros' keep-outs. A cell on a keep-out moves
-# to the nearest side of it. A cell outside its domain goes to the nearest 5.4 um bin of its
+# Bring every cell into its own domain and off the keep-outs: the macros with their halos and the
+# hard placement blockages (the notch, and the halos again, blocked by the floorplan). A cell
+# whose box overlaps a keep-out moves to the nearest side where its whole box is clear of every
+# keep-out. A cell outside its domain goes to the nearest 5.4 um bin of its
 # domain's rows that has room, as does the overflow of a bin fuller than its rows: the placer
 # fences a region by its bounding box, so switched cells land in the always-on pockets, and
 # moving them to the nearest edge would pile them up beyond the legalizer's reach. Since the
 # switched cells are placed a second time inside their region (above), few cells move here.
-proc spread_into_domains {block} {
-  set dbu [$block getDbUnitsPerMicron]
-  set bin [expr {round(5.4 * $dbu)}]
-  set fill 0.85
-  set table_boxes [region_boxes $block]
+#
+# Up to r25 the keep-outs were the macros' halos alone and the test was a cell's centre: the
+# placer honours the blockages only by density, so 99 cells were left overlapping the notch (41)
+# or a halo (58) by up to 0.7 um with their centres outside (117 with PLACE_QUICK), which detailed
+# placement cleared (floorplan check keepouts_global_place). On r25's power grid the box test leaves
+# none in either placement, for 130 um less wire (PLACE_QUICK=0) and the same WNS.
+proc keepout_boxes {block} {
   set keepouts {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
       set box [$inst getBBox]
       set halo [$inst getHalo]
-      set margin [expr {$halo eq "NULL" ? 0 : [$halo xMin]}]
-      lappend keepouts [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+      if {$halo eq "NULL"} {
+        lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      } else {
+        lappend keepouts [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+          [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+      }
     }
   }
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      set box [$blockage getBBox]
+      lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $keepouts
+}
+
+# The keep-outs that a box {x1 y1 x2 y2} overlaps
+proc overlapped_keepouts {box keepouts} {
+  lassign $box x1 y1 x2 y2
+  set found {}
+  foreach keepout $keepouts {
+    lassign $keepout kx1 ky1 kx2 ky2
+    if {$x1 < $kx2 && $x2 > $kx1 && $y1 < $ky2 && $y2 > $ky1} {
+      lappend found $keepout
+    }
+  }
+  return $found
+}
+
+# Nearest lower left corner for a box {x1 y1 x2 y2} off every keep-out, inside the core and with its
+# centre in its domain, or "" when none is found: the sides of the keep-outs that it overlaps, and
+# from there once more where halos abut
+proc clear_of_keepouts {box keepouts core table_boxes in_table dbu} {
+  lassign $box x1 y1 x2 y2
+  set dx [expr {$x2 - $x1}]
+  set dy [expr {$y2 - $y1}]
+  lassign $core cx1 cy1 cx2 cy2
+  set tried [dict create]
+  set candidates [list [list $x1 $y1]]
+  set best ""
+  for {set level 0} {$level < 2 && $best eq ""} {incr level} {
+    set next {}
+    foreach candidate $candidates {
+      lassign $candidate px py
+      foreach keepout [overlapped_keepouts [list $px $py [expr {$px + $dx}] [expr {$py + $dy}]] $keepouts] {
+        lassign $keepout kx1 ky1 kx2 ky2
+        foreach point [list [list [expr {$kx1 - $dx}] $py] [list $kx2 $py] [list $px [expr {$ky1 - $dy}]] [list $px $ky2]] {
+          if {[dict exists $tried $point]} {
+            continue
+          }
+          dict set tried $point 1
+          lappend next $point
+          lassign $point nx ny
+          if {$nx < $cx1 || $ny < $cy1 || $nx + $dx > $cx2 || $ny + $dy > $cy2} {
+            continue
+          }
+          if {[llength [overlapped_keepouts [list $nx $ny [expr {$nx + $dx}] [expr {$ny + $dy}]] $keepouts]]} {
+            continue
+          }
+          if {[inside_point [expr {($nx + $dx / 2.0) / $dbu}] [expr {($ny + $dy / 2.0) / $dbu}] $table_boxes] != $in_table} {
+            continue
+          }
+          set distance [expr {abs($nx - $x1) + abs($ny - $y1)}]
+          if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $nx $ny]
+          }
+        }
+      }
+    }
+    set candidates $next
+  }
+  return [lrange $best 1 2]
+}
+
+proc spread_into_domains {block} {
+  set dbu [$block getDbUnitsPerMicron]
+  set bin [expr {round(5.4 * $dbu)}]
+  set fill 0.85
+  set table_boxes [region_boxes $block]
+  set keepouts [keepout_boxes $block]
+  set core_rect [$block getCoreArea]
+  set core [list [$core_rect xMin] [$core_rect yMin] [$core_rect xMax] [$core_rect yMax]]
 
   # Room and row pieces per bin and domain
   foreach row [$block getRows] {
@@ -216,7 +302,7 @@ proc spread_into_domains {block} {
       }
       set key "$domain,$bx,$by"
       set room($key) [expr {([info exists room($key)] ? $room($key) : 0) + ($x2 - $x1) * double([$box dy])}]
-      lappend pieces($key) [list $x1 $x2 [expr {([$box yMin] + [$box yMax]) / 2}]]
+      lappend pieces($key) [list $x1 $x2 [expr {([$box yMin] + [$box yMax]) / 2}] [$box xMin] [$box xMax]]
     }
   }
 
@@ -234,28 +320,17 @@ proc spread_into_domains {block} {
     set area [expr {double([$box getDX]) * [$box getDY]}]
     set stray [expr {[inside_point [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $table_boxes] != ($domain eq "TABLE")}]
 
-    # Nudge a cell in its own domain off a macro's keep-out to the nearest side
-    foreach keepout $keepouts {
-      lassign $keepout kx1 ky1 kx2 ky2
-      if {$stray || $x <= $kx1 || $x >= $kx2 || $y <= $ky1 || $y >= $ky2} {
-        continue
-      }
-      set half_x [expr {[$box getDX] / 2}]
-      set half_y [expr {[$box getDY] / 2}]
-      set sides [lsort -real -index 0 [list [list [expr {$x - $kx1}] [expr {$kx1 - $half_x}] $y] \
-        [list [expr {$kx2 - $x}] [expr {$kx2 + $half_x}] $y] [list [expr {$y - $ky1}] $x [expr {$ky1 - $half_y}]] \
-        [list [expr {$ky2 - $y}] $x [expr {$ky2 + $half_y}]]]]
-      set stray 1
-      foreach side $sides {
-        lassign $side distance nx ny
-        if {[inside_point [expr {$nx / double($dbu)}] [expr {$ny / double($dbu)}] $table_boxes] == ($domain eq "TABLE")} {
-          $inst setLocation [expr {$nx - $half_x}] [expr {$ny - $half_y}]
-          set x $nx
-          set y $ny
-          set stray 0
-          incr nudged
-          break
-        }
+    # Nudge a cell in its own domain whose box overlaps a keep-out to the nearest side clear of all
+    set cell_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {!$stray && [llength [overlapped_keepouts $cell_box $keepouts]]} {
+      set point [clear_of_keepouts $cell_box $keepouts $core $table_boxes [expr {$domain eq "TABLE"}] $dbu]
+      if {$point eq ""} {
+        set stray 1
+      } else {
+        $inst setLocation {*}$point
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        incr nudged
       }
     }
     if {$stray} {
@@ -322,17 +397,20 @@ proc spread_into_domains {block} {
     }
     set pick [expr {rand() * $total}]
     foreach piece $pieces($found) {
-      lassign $piece x1 x2 py
+      lassign $piece x1 x2 py row_x1 row_x2
       if {$pick <= $x2 - $x1} {
         break
       }
       set pick [expr {$pick - ($x2 - $x1)}]
     }
+    # The whole box within its row, whose ends stop at the keep-outs
     set box [$inst getBBox]
-    $inst setLocation [expr {round($x1 + $pick - [$box getDX] / 2.0)}] [expr {round($py - [$box getDY] / 2.0)}]
+    set px [expr {round($x1 + $pick - [$box getDX] / 2.0)}]
+    set px [expr {max($row_x1, min($px, $row_x2 - [$box getDX]))}]
+    $inst setLocation $px [expr {round($py - [$box getDY] / 2.0)}]
     dict incr moved $domain
   }
-  puts "spread into their domains: [dict get $moved TABLE] switched and [dict get $moved AON] always-on cells of [llength $movers]; $nudged nudged off macro keep-outs"
+  puts "spread into their domains: [dict get $moved TABLE] switched and [dict get $moved AON] always-on cells of [llength $movers]; $nudged nudged off keep-outs"
 }
 spread_into_domains $block
 
@@ -350,5 +428,4 @@ foreach net {VDD VDD_SW VSS} {
   check_power_grid -net $net -floorplanning
 }
 
-write_db $build_dir/4_1_global_place.odb.new
-file rename -force $build_dir/4_1_global_place.odb.new $build_dir/4_1_global_place.odb
+write_stage_db $build_dir/4_1_global_place.odb
