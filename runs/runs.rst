@@ -300,6 +300,17 @@ ones with the scan enable free for hold).
      - SIGNOFF OPEN: 28 checks pass, record included; IR open (``VDD_SW``
        7.48%, VSS 4.24% with the locked macro power)
      -
+   * - r26
+     - ``2349a3c`` (front end ``b344f81``), ECO ``b8e015f``
+     - every stage from synthesis on the 266.004 um outline with the
+       memory grid; whole sign-off ``r26_whole``
+     - +14.9 after the ECO's route; sign-off +14.9 at SS
+     - 0
+     - +8.2 at FF, +11.0 at SS after the ECO's route; sign-off +11.0 at SS, +8.7 at FF
+     - global route 0 overflow; detailed route 30,608/4,899/3,833/142/0,
+       ECO route of 66 nets 605/40/18/0
+     - no router marker; SIGNOFF FAIL: 28 checks pass, clocks fails on port skew (55.9 to 60.7 ps at three left-pocket registers); IR 2.18%, 2.06%, 2.30%
+     - 13,780 cells and taps (53.8% of the L with the macros)
 
 Records: :doc:`r01_first_synthesis`, :doc:`r02_first_global_placement`,
 :doc:`r03_placed_timing`, :doc:`r04_fanout_fixes`, :doc:`r05_placement_repair`,
@@ -309,7 +320,7 @@ Records: :doc:`r01_first_synthesis`, :doc:`r02_first_global_placement`,
 :doc:`r17_spread_fill` (with the trials t17 to t21), :doc:`r18_region_placement`
 (with the trial t22 and r18_whole), :doc:`r19_signoff_fixes` (with the trial t23 and
 r19_whole), :doc:`r20_slew_ir`, :doc:`r22_eco_slew_bumps` (with r21, r23 and the trial t24), :doc:`r24_eco_route_rounds`
-(with r24_whole, r25 and r25_whole).
+(with r24_whole, r25 and r25_whole), :doc:`r26_closure` (with r26_whole).
 
 :doc:`history` keeps the course of the runs from the RTL freeze to r25 as
 the README told it, with the table of targets as it stood at r25.

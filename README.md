@@ -9,59 +9,54 @@ switched supply domain (`VDD_SW`) that can be powered off while rows stream
 through the always-on bypass. It is built in ASAP7 for 1.0 GHz, flat, with
 12 SRAM macros, on an L-shaped outline whose notch holds the page decoder.
 
-![Final layout of run r24](runs/layout_r24_final.png)
+![Final layout of run r26](runs/layout_r26_final.png)
 
-The final layout of run r24, which r25 rebuilt with the same DEF and
-netlist: sub-table 0's banks along the top, sub-table 1's in the lower leg,
-the four reorder buffers on the bottom strip, and the notch at the upper
-right.
+The final layout of run r26: sub-table 0's banks along the top, sub-table
+1's in the lower leg, the four reorder buffers on the bottom strip, and the
+notch at the upper right (M7 to M9 hidden).
 
 ## Status
 
-The design is **not signed off**. The whole sign-off of the committed
-configuration on run r25 (`r25_whole`, flow at `c48368f`, checkout at
-`c8f3d1b`) ends SIGNOFF OPEN: 28 checks pass, IR is open, and frozen,
-antenna, rebuilt, levels and faults do not apply. Its console lines are in
-`runs/r25_whole_signoff.txt`. The open rows of `signoff/pending` are these:
+The design is **not signed off**. Run r26 rebuilt every stage from
+synthesis on the new outline (266.004 x 167.400 um) with the memory grid and
+the gated chain ends (back end at `2349a3c`, ECO at `b8e015f`), and its
+whole sign-off (`r26_whole`, checkout at `9beb974`, console lines in
+`runs/r26_whole_signoff.txt`) passes every check but one: port skew of
+`core_clk` misses by 6 to 11 ps at three port registers in the left pocket
+(`u_power_sequencer/ack_pin`, `pwr_req`, `isolate_left`: 55.9, 59.6 and
+60.7 ps at SS, TT and FF against 50), which the ECO's clock fix could not
+reach. The run ended SIGNOFF FAIL on that check, whose row was written
+into `signoff/pending` after the run had started; it is the one row there. IR now passes on every
+rail, hold leaves at least 8.7 ps and setup 14.9 ps at SS, and every own
+check passes on r26's final database. The record is
+`runs/r26_closure.rst`.
 
-* `ir`, where `VDD_SW` reads 7.48% and VSS 4.24% against 2.4% at the
-  workload's power, and VDD passes at 1.88%. r25 ran under a lock that added
-  3.0 and 1.5 mW to each macro's own Liberty power. The own estimate with
-  the requirements' macro figures passes every rail at 1.25 times power
-  (VDD 1.92%, `VDD_SW` 2.12%, VSS 1.97%).
-* `four_state_table_unknown`, since the exit criterion passes on r25's
-  netlists but leaves out `scan_out[23:18]`.
-* `utilization`, at 53.1% of the L against the 54% that the outline was
-  sized for.
-* `floorplan_keepouts_global_place`, since 99 cells overlap the notch or a
-  macro halo after global placement (detailed placement clears them).
-
-Three changes since r25 call for the next whole run. The lock now adds
-0.1 mW to a set bank and nothing to a reorder buffer. It also sets a goal
-of at most 44,600 um2 for the die, where r25's bounding box is 45,288 um2,
-so the outline shrinks. The RTL gates the always-on chain ends with
-`scan_mode` (`u_scan_gate`), so that the exit criterion can cover them.
+The flow scripts changed after r26 (the stages' shared set-up in
+`flow/scripts/stage.tcl`, the move into the domains by whole cell boxes, the
+placement without the timing-driven mode), so `make signoff` from a clean
+checkout rebuilds a database that differs from r26's placement. Release 1.0
+(`make signoff` from a clean checkout of the release commit, then
+`signoff run signoff/inlist_filter.toml --release`) has not been made.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| sustained throughput, uniform keys | at least 2.5 values/cycle | 2.891 at `REPLAY_ENTRIES` = 4 (3.144 at 8) | `r25_whole`, `119e02a` for 8 entries |
-| bypass rate | 1 beat/cycle | 1.0 | `r25_whole` |
-| testbench | all runs pass | 11 of 11 | `r25_whole`, RTL of `7039352` |
-| coverage | 90% lines and branches | 99.2% lines, 98.4% branches | `r25_whole` |
-| mutants | 26 of 30, 14 of 20 control | 27 of 30 and 18 of 20 by the design's bench, 29 of 30 and 18 of 20 with the power and isolation bench | `r25_whole` |
+| sustained throughput, uniform keys | at least 2.5 values/cycle | 2.891 at `REPLAY_ENTRIES` = 4 (3.144 at 8) | `r26_whole`, `119e02a` for 8 entries |
+| bypass rate | 1 beat/cycle | 1.0 | `r26_whole` |
+| testbench | all runs pass | 11 of 11 | `r26_whole` |
+| coverage | 90% lines and branches | 99.2% lines, 98.4% branches | `r26_whole` |
+| mutants | 26 of 30, 14 of 20 control | 27 of 30 and 19 of 20 by the design's bench, 29 of 30 and 19 of 20 with the power and isolation bench | `r26_whole` |
 | protocol model | no error or deadlock | pass | `make model`, `f9fd76f` |
-| cells | about 50,000 placed | 93,210 standard cells routed, 84,839 at synthesis | r25, `c48368f` |
-| SLVT share | at most 32% of cells | 1.0% | `scripts/slvt_share`, r25 |
-| utilization of the L | 54% routed | **open**: 53.1% | r25 |
-| die area | at most 44,600 um2 | **open**: 45,288 um2 | r25 |
-| timing, every mode, SS and FF | closed | setup +11.8 ps at SS, hold +2.7 ps at SS and +4.3 ps at FF, TNS 0 | `r25_whole`, `c48368f` |
-| port skew | at most 50 ps | 44.1 ps at FF | `r25_whole` |
-| clock-pin slew at TT | at most 60 ps | 39.3 ps | `r25_whole` |
-| slew | at most 320 ps | 0 misses, worst 303.2 ps at FF | `r25_whole` |
-| routing, DRC, LVS | clean | no marker, DRC and LVS pass | `r25_whole` |
-| static IR drop | at most 3% at 1.25 times power (2.4% at the workload's) | **open**: VDD 1.88%, `VDD_SW` 7.48%, VSS 4.24% at sign-off, estimate 1.92%, 2.12%, 1.97% at 1.25 times | `r25_whole`, `scripts/ir_estimate` on r25 |
-| scan | at most 600 flops a chain, one clock and domain each | 24 chains of 18 to 592 flops, all flush clean | `make own-checks`, r25 |
-| exit criterion | always-on outputs known with the table unknown | pass, bypass 1.0 beat/cycle, `scan_out[23:18]` left out | `scripts/exit_criterion`, r25 |
+| cells | about 50,000 placed | 92,309 standard cells routed | r26 |
+| SLVT share | at most 32% of cells | 0.8% | `scripts/slvt_share`, r26 |
+| utilization of the L | 54% routed | 53.8% (cells and taps 13,780 um2, macros 6,554 um2) | `scripts/check_floorplan.tcl`, r26 |
+| die area | at most 44,600 um2 | 44,529 um2 | `r26_whole` |
+| timing, every mode, SS and FF | closed, hold 6 ps, setup 10 ps at SS | setup +14.9 ps at SS, hold +11.0 ps at SS, +11.3 at TT, +8.7 at FF, TNS 0 | `r26_whole`, `runs/r26_worst_paths.txt` |
+| port skew | at most 50 ps | **open**: 55.9, 59.6, 60.7 ps at SS, TT, FF (3 of 639 port registers) | `r26_whole` |
+| slew, capacitance | at most 320 ps | 0 misses | `r26_whole` |
+| routing, DRC, LVS | clean | no router marker, DRC and LVS pass | `r26_whole` |
+| static IR drop | at most 3% at 1.25 times power (2.4% at the workload's) | VDD 2.18%, `VDD_SW` 2.06%, VSS 2.30% at sign-off (Liberty's macro power); estimate at 1.25 times the requirements' power 2.27%, 2.12%, 2.14% of 3% | `r26_whole`, `scripts/ir_estimate` on r26 |
+| scan | at most 600 flops a chain, one clock and domain each | 24 chains of 18 to 592 flops, all flush clean | `make own-checks`, r26 |
+| exit criterion | always-on outputs known with the table unknown | pass on r26's synthesized and final netlists, every `scan_out` bit included, bypass 1.0 beat/cycle | `scripts/exit_criterion`, r26 |
 
 The run table and a record of each run are in [runs/runs.rst](runs/runs.rst).
 The course of the runs up to r25, with every earlier figure of this table,
