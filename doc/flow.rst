@@ -38,12 +38,13 @@ repairs' results follow the thread count. The detailed route and the ECO's
 route peak at about 37 GB. ``global-route`` runs the first route, then the
 repair and the second route.
 
-``make eco`` swaps threshold flavours on the paths under a 10 ps setup or
-5 ps hold margin (``eco.tcl``) and keeps the routed wires, since the flavours
-share their layout. With ``ECO_CELLS=1``, the default as in the runs of
-record, it also repairs with added and resized cells where misses remain,
-each repair only for its own kind of miss (slew within 10% of the limit on
-the extraction, setup, and hold at 0 ps margin over the input guard band).
+``make eco`` swaps threshold flavours on the paths under a 10 ps setup
+margin, and on the hold paths of both corners under 8 ps (``eco.tcl``), and
+keeps the routed wires, since the flavours share their layout. With
+``ECO_CELLS=1``, the default as in the runs of record, it also repairs with
+added and resized cells where misses remain, each repair only for its own
+kind of miss (slew within 10% of the limit on the extraction, setup, and
+hold under 8 ps over the input guard band).
 It then routes the design again (``eco_route.tcl``, about an hour at 8
 threads, up to 21 router rounds). The route is rerun up to five times, and
 each rerun leaves unrouted the net of every pin that the router found

@@ -81,7 +81,8 @@ every weakness found in them, is listed in
 `signoff run --only lock,design,bench,mutants`, the held-data assertion, the
 flow through global placement with its checks, `signoff run --early` on the
 placed database and the floorplan and chain checks. `.ci/run` starts from an
-empty `build/` and calls it. It passed in 619 s at `64880f5`.
+empty `build/` and calls it. It passed in a clean clone with an empty
+HOME in 638 s at `ae5f7c9` and in 789 s at `80f2913`, beside a sign-off run.
 
 `make signoff` builds every stage to GDS, the ECO included, then runs
 `signoff run signoff/inlist_filter.toml` and the project's own checks on the
