@@ -189,8 +189,8 @@ Whole sign-off
 ``r20_whole``: ``signoff run`` with every check on r20's final database
 (configuration pointed at that build, run from the run's snapshot of
 ``5b1813a``), ``-j 12``, beside the own checks; console lines in
-``r20_whole_signoff.txt``. Lock read "there is no ../shared/lock" from the
-snapshot's folder; the same configuration run from the checkout
+``r20_whole_signoff.txt``. Lock found no copy of the locked limits to
+compare with from the snapshot's folder; the same configuration run from the checkout
 (``signoff run --only lock``) passes it, 1 of 1.
 
 - slack passes in all four modes at SS, TT and FF: setup +11.8 ps at SS,
