@@ -78,7 +78,8 @@
       "+test=bist +seed=7",
       "+test=bist_fault +fault_fakeram",
       "+test=bist_fault +fault_regfile",
-      "+test=bypass +seed=8"
+      "+test=bypass +seed=8",
+      "+test=bist_stream +seed=9"
     ]
   },
   "spec": "doc/interface.rst",

@@ -50,6 +50,10 @@ module inlist_filter_tb;
   // Fixed power sequence latencies in core_clk edges (interface specification, Power handshake)
   localparam int unsigned POWER_DOWN_EDGES = 10;
   localparam int unsigned BIST_BYPASS_EDGES = 2595;
+  localparam int unsigned BIST_RUN_CYCLES = 2565;
+
+  // Data beats that the ingress can hold while a BIST start waits
+  localparam int unsigned HELD_BEATS = 2;
 
   typedef enum logic [1:0] {
     MODE_BYPASS,
@@ -90,6 +94,7 @@ module inlist_filter_tb;
     window_t     window;
     logic [2:0]  rows;
     logic [31:0] number;
+    logic [31:0] not_before;
     out_beat_t   primary;
     out_beat_t   alternate;
   } expect_t;
@@ -276,6 +281,12 @@ module inlist_filter_tb;
   // BIST results as the test data register shows them
   logic [11:0] flags_after_run = '0;
 
+  // A BIST start placed in the stream: the run comes before the next data beat or header
+  logic        start_pending = 1'b0;
+  logic        start_timed = 1'b0;
+  int unsigned start_cycle = 0;
+  int unsigned start_data_beats = 0;
+
   // Messages and ending
 
   function automatic string show(input out_beat_t beat);
@@ -372,6 +383,16 @@ module inlist_filter_tb;
     entry = '0;
     entry.window = window;
     entry.number = ingress_beats;
+
+    // A beat after a timed start waits for the whole run, and only the ingress buffer takes beats meanwhile
+    if (start_timed && cycle_count - start_cycle < BIST_RUN_CYCLES) begin
+      entry.not_before = start_cycle + BIST_RUN_CYCLES;
+      start_data_beats++;
+      if (start_data_beats > HELD_BEATS) begin
+        fail($sformatf("%0d data beats transferred in the %0d cycles after the BIST start, at most %0d fit the ingress",
+                       start_data_beats, cycle_count - start_cycle, HELD_BEATS));
+      end
+    end
     for (int row = 0; row < 4; row++) begin
       entry.rows += {2'b00, row_valid(beat.keep, row)};
     end
@@ -454,6 +475,15 @@ module inlist_filter_tb;
       packet_config = beat.user;
       config_beat = 0;
     end
+
+    // The run of a waiting start comes before this beat unless the beat continues a configuration packet
+    if (start_pending && (packet_start || !packet_config)) begin
+      if (start_timed && cycle_count - start_cycle < 5) begin
+        fail("testbench: a beat was transferred while the BIST start crossed into core_clk");
+      end
+      start_pending = 1'b0;
+      model_list_valid = 1'b0;
+    end
     if (packet_config) begin
       config_beat_in(beat);
     end else begin
@@ -514,6 +544,11 @@ module inlist_filter_tb;
     if (entry.replaceable) begin
       $display("  got %s", show(got));
       fail("a load status left where the power-fault status was expected");
+    end
+    if (!entry.is_status && entry.not_before != 0 && cycle_count < entry.not_before) begin
+      $display("  got %s", show(got));
+      fail($sformatf("data beat of ingress beat %0d left %0d cycles after the BIST start, before the run could end",
+                     entry.number, cycle_count - start_cycle));
     end
     case (entry.window)
       WINDOW_NONE: begin
@@ -1073,6 +1108,8 @@ module inlist_filter_tb;
     cut_passed = 1'b0;
     fault_armed = 1'b0;
     flags_after_run = FLAGS_ALL;
+    start_pending = 1'b0;
+    start_timed = 1'b0;
   endtask
 
   // Hold core_rst_n low for exactly the given number of cycles, at a random phase
@@ -2095,6 +2132,56 @@ module inlist_filter_tb;
     traffic(40, "unfiltered after a fault in BIST");
     send_load(CASE_RANDOM_C);
     traffic(60, "reload after a fault in BIST");
+
+    // Core reset after a passing run
+    bist_run("before a core reset", '0, 1'b1, 1'b1);
+    close_window();
+    reset_after_passing_run();
+  endtask
+
+  // Capture back to back across core_rst_n: done falls, then rises once every flag is set
+  task automatic reset_after_passing_run();
+    logic [60:0] done_reads;
+    logic [15:0] value;
+    logic        tdo;
+    int          first_low;
+    int          first_high;
+    note("core reset after a passing run, captures back to back");
+    fork
+      begin
+        for (int k = 0; k <= 60; k++) begin
+          tap_step(1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, tdo);
+          done_reads[k] = tdo;
+        end
+      end
+      begin
+        cycles(100);
+        core_reset(8);
+      end
+    join
+    tap_idle(1);
+
+    // Read done as captured in each tck cycle; the first read shows the stage before any capture
+    first_low = -1;
+    first_high = -1;
+    for (int k = 1; k <= 60; k++) begin
+      if (first_low < 0 && !done_reads[k]) begin
+        first_low = k;
+      end else if (first_low >= 0 && first_high < 0 && done_reads[k]) begin
+        first_high = k;
+      end else if (first_high >= 0 && !done_reads[k]) begin
+        fail($sformatf("BIST done fell again in capture %0d after core_rst_n", k));
+      end
+    end
+    if (first_low < 0) begin
+      fail("BIST done read 1 in all 60 captures across core_rst_n, it must fall while the fail flags are set");
+    end
+    if (first_high < 0) begin
+      fail("BIST done did not rise again after core_rst_n");
+    end
+    note($sformatf("BIST done read 0 in captures %0d to %0d across core_rst_n", first_low, first_high - 1));
+    tap_read(value, 1'b0);
+    expect_capture("BIST result after core_rst_n", value, capture_value(1'b1, FLAGS_ALL, 1'b0, 1'b0), 16'hBFFF);
   endtask
 
   task automatic test_bist_fault();
@@ -2129,6 +2216,232 @@ module inlist_filter_tb;
     send_load(CASE_EMPTY_IN);
     wait_drain("empty list");
     expect_full_rate("empty_list");
+  endtask
+
+  // BIST starts in the stream: a start takes its place at the edge where the block sees it
+
+  task automatic wait_ingress(input int unsigned count, input string what);
+    int unsigned start;
+    start = cycle_count;
+    while (ingress_beats < count) begin
+      @(posedge core_clk);
+      if (cycle_count - start > 100000) begin
+        fail($sformatf("%s: ingress beat %0d never transferred", what, count));
+      end
+    end
+  endtask
+
+  // Raise the start bit; the block takes it on the third core_clk edge after the update
+  task automatic place_start(input string what);
+    start_update();
+    start_cycle = cycle_count;
+    start_timed = 1'b1;
+    start_data_beats = 0;
+    start_pending = 1'b1;
+    note($sformatf("%s: BIST start", what));
+    cycles(5);
+  endtask
+
+  // Shift a start bit of 1 and wait in Pause-DR, so that the update can follow an event within a tck cycle
+  task automatic arm_start();
+    logic [63:0] tdo_bits;
+    logic        tdo;
+    tap_step(1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, tdo);
+    tap_step(1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, tdo);
+    tap_shift_bits(64'h1, 16, tdo_bits);
+    tap_idle(2);
+  endtask
+
+  task automatic fire_start(input string what);
+    logic tdo;
+    tap_step(1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, tdo);
+    start_cycle = cycle_count;
+    start_timed = 1'b1;
+    start_data_beats = 0;
+    start_pending = 1'b1;
+    note($sformatf("%s: BIST start", what));
+    tap_idle(1);
+  endtask
+
+  // Follow the run to its end, then clear the start bit
+  task automatic finish_start(input string what);
+    logic [15:0] value;
+    value = '0;
+    wait_bist_done(what, 1'b1, value);
+    flags_after_run = '0;
+    expect_capture($sformatf("%s: BIST end", what), value, capture_value(1'b1, '0, 1'b0, 1'b1), 16'hBFFF);
+    tap_read(value, 1'b0);
+    note($sformatf("%s: BIST done", what));
+  endtask
+
+  task automatic end_start(input string what);
+    wait_drain(what);
+    if (start_pending) begin
+      fail($sformatf("%s: no data beat followed the BIST start", what));
+    end
+    start_timed = 1'b0;
+  endtask
+
+  // Start while a load streams in, data beats of the list behind the load
+  task automatic start_during_load();
+    int unsigned beats_before;
+    int unsigned status_before;
+    beats_before = ingress_beats;
+    status_before = status_beats;
+    send_load(CASE_RANDOM_A);
+    wait_ingress(beats_before + 30, "load before the start");
+    place_start("load of 300 constants");
+    if (status_beats != status_before) begin
+      fail("testbench: the load ended before the BIST start was taken");
+    end
+    send_all_constants(2);
+    finish_start("start during a load");
+    end_start("data beats behind a load and a start");
+  endtask
+
+  // Start while a bypass or unknown packet waits for earlier rows, data beats behind the packet
+  task automatic start_behind_packet(input logic [63:0] header, input string what);
+    int unsigned beats_before;
+    send_load(CASE_RANDOM_C);
+    wait_drain($sformatf("list before %s", what));
+    ready_mode = READY_NEVER;
+    beats_before = ingress_beats;
+    feed(4);
+    wait_feeder_done();
+    send_config(header, 1);
+    wait_ingress(beats_before + 5, what);
+    cycles(20);
+    if (!m_axis_tvalid) begin
+      fail($sformatf("testbench: no earlier row waits at the egress ahead of the %s", what));
+    end
+    place_start(what);
+    send_all_constants(1);
+    cycles(50);
+    ready_mode = READY_ALWAYS;
+    finish_start(what);
+    end_start($sformatf("data beats behind a %s and a start", what));
+  endtask
+
+  // Start with two data beats held in the ingress behind a stalled egress
+  task automatic start_with_held_beats(input int number, input string what);
+    int unsigned closed;
+    send_load(number);
+    wait_drain($sformatf("%s before the start", what));
+    ready_mode = READY_NEVER;
+    feed(0);
+    closed = 0;
+    while (closed < 50) begin
+      @(negedge core_clk);
+      closed = s_axis_tready ? 0 : closed + 1;
+    end
+    stop_feeder();
+    place_start(what);
+    cycles(45);
+    ready_mode = READY_ALWAYS;
+    finish_start(what);
+    end_start($sformatf("%s, held beats", what));
+    if (list_values.size() != 0) begin
+      send_all_constants(1);
+    end else begin
+      feed(20);
+      wait_feeder_done();
+    end
+    wait_drain($sformatf("%s after the run", what));
+  endtask
+
+  // Start while a load waits at the ingress behind another load
+  task automatic start_behind_queued_load();
+    int unsigned beats_before;
+    int unsigned status_before;
+    beats_before = ingress_beats;
+    status_before = status_beats;
+    arm_start();
+    send_load(CASE_WORKLOAD);
+    send_load(CASE_C0_COLLIDE);
+    wait_ingress(beats_before + queue_beats_of(CASE_WORKLOAD) + 1, "header of the second load");
+    fire_start("second load queued");
+    if (status_beats != status_before) begin
+      fail("testbench: the first load ended before the BIST start was taken");
+    end
+    send_all_constants(1);
+    finish_start("start behind a queued load");
+    end_start("data beats behind two loads and a start");
+    if (status_beats != status_before + 2) begin
+      fail($sformatf("%0d status beats for two loads", status_beats - status_before));
+    end
+  endtask
+
+  // Start while a load waits for power, then a power fault 0 to 2 cycles into the power-up
+  task automatic start_across_power_fault(input int unsigned after);
+    int unsigned beats_before;
+    send_bypass();
+    wait_drain("bypass before the power fault");
+    wait_supply(1'b0, "table off before the power fault");
+    set_supply_delays(2500, 2500, 5, 60);
+    beats_before = ingress_beats;
+    send_load(CASE_RANDOM_C);
+    wait_ingress(beats_before + 1, "load header before the power fault");
+    place_start("load waiting for power");
+    wait_supply(1'b1, "power-up before the fault");
+    repeat (after) @(posedge core_clk);
+    #(period_ns * 0.3);
+    note($sformatf("pwr_ack dropped %0d cycles after the block first sampled it at 1", after));
+    fault_armed = 1'b1;
+    drop_request = 1'b1;
+    set_supply_delays(5, 60, 5, 60);
+    cycles(2);
+    drop_request = 1'b0;
+    wait_fault_status();
+    send_all_constants(1);
+    finish_start("start across a power fault");
+    end_start("data beats behind a faulted power-up, a load and a start");
+  endtask
+
+  function automatic int unsigned queue_beats_of(input int number);
+    return case_words[32'(case_words[1 + number])][31:0];
+  endfunction
+
+  task automatic test_bist_stream();
+    string part;
+    if (!$value$plusargs("part=%s", part)) begin
+      part = "all";
+    end
+    gap_pct = 0;
+    ready_mode = READY_ALWAYS;
+    partial_pct = 0;
+    member_pct = 100;
+    decoy_pct = 0;
+    set_supply_delays(5, 60, 5, 60);
+    if (part == "all" || part == "load") begin
+      note("BIST start during a load");
+      start_during_load();
+    end
+    if (part == "all" || part == "bypass") begin
+      note("BIST start behind a bypass packet");
+      start_behind_packet(64'h0000_0000_0000_0002, "bypass packet");
+    end
+    if (part == "all" || part == "unknown") begin
+      note("BIST start behind a packet with an unknown opcode");
+      start_behind_packet(64'h0000_0000_0000_0005, "unknown opcode");
+    end
+    if (part == "all" || part == "held") begin
+      note("BIST start with data beats held in the ingress, list of 60 constants");
+      start_with_held_beats(CASE_BASIC_IN, "list of 60 constants");
+    end
+    if (part == "all" || part == "held_empty") begin
+      note("BIST start with data beats held in the ingress, empty list");
+      start_with_held_beats(CASE_EMPTY_IN, "empty list");
+    end
+    if (part == "all" || part == "queued") begin
+      note("BIST start behind a queued load");
+      start_behind_queued_load();
+    end
+    if (part == "all" || part == "fault") begin
+      note("BIST start while a load waits for power");
+      for (int unsigned after = 0; after <= 2; after++) begin
+        start_across_power_fault(after);
+      end
+    end
   endtask
 
   // Run
@@ -2206,6 +2519,7 @@ module inlist_filter_tb;
       "bist": test_bist();
       "bist_fault": test_bist_fault();
       "bypass": test_bypass();
+      "bist_stream": test_bist_stream();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
