@@ -14,7 +14,7 @@ SIGNOFF_CORES ?= 8
 include flow/flow.mk
 include flow/views.mk
 
-.PHONY: test test-steps test-model bench bench-ci held-data mutants model signoff own-checks power-sources pin-table chain-order clean
+.PHONY: test test-steps test-model bench bench-ci held-data bist-flags mutants model signoff own-checks power-sources pin-table chain-order clean
 
 # Run the checks that CI runs on every landing. The bench checks and the flow up to global
 # placement run side by side, as do the four checks of the placed design: one after the other
@@ -27,7 +27,7 @@ test:
 	$(MAKE) --no-print-directory -j $(TEST_JOBS) --output-sync=line PLACE_QUICK=1 test-steps
 	echo "make test: all steps passed in $$(( $$(date +%s) - start )) s"
 
-test-steps: test-model bench-ci held-data place-ci early floorplan-check chain-check
+test-steps: test-model bench-ci held-data bist-flags place-ci early floorplan-check chain-check
 
 # Check the reference model
 test-model:
@@ -43,6 +43,11 @@ bench-ci:
 held-data:
 	@echo "== held-data assertion on every bench run"
 	$(PYTHON) scripts/held_data_check
+
+# Run every bench run with the assertion that the BIST fail flags change only while the TAP's synchronized done is 0
+bist-flags:
+	@echo "== BIST fail-flag assertion on every bench run"
+	$(PYTHON) scripts/bist_flags_check
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench
