@@ -14,7 +14,7 @@ SIGNOFF_CORES ?= 8
 include flow/flow.mk
 include flow/views.mk
 
-.PHONY: test test-steps test-model bench bench-ci held-data bist-flags mutants model signoff own-checks power-sources pin-table chain-order clean
+.PHONY: test test-steps test-model bench bench-ci held-data bist-flags scan-quiet mutants model signoff own-checks power-sources pin-table chain-order clean
 
 # Run the checks that CI runs on every landing. The bench checks and the flow up to global
 # placement run side by side, as do the four checks of the placed design: one after the other
@@ -27,7 +27,7 @@ test:
 	$(MAKE) --no-print-directory -j $(TEST_JOBS) --output-sync=line PLACE_QUICK=1 test-steps
 	echo "make test: all steps passed in $$(( $$(date +%s) - start )) s"
 
-test-steps: test-model bench-ci held-data bist-flags place-ci early floorplan-check chain-check
+test-steps: test-model bench-ci held-data bist-flags place-ci early floorplan-check chain-check scan-quiet
 
 # Check the reference model
 test-model:
@@ -48,6 +48,11 @@ held-data:
 bist-flags:
 	@echo "== BIST fail-flag assertion on every bench run"
 	$(PYTHON) scripts/bist_flags_check
+
+# Run a load and table traffic on the stitched netlist of the placed design with scan_mode 0
+scan-quiet: $(GLOBAL_PLACE_DB)
+	@echo "== scan outputs outside scan mode"
+	scripts/scan_quiet $(GLOBAL_PLACE_DB)
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench
@@ -71,6 +76,8 @@ own-checks: $(FINAL_DB)
 	CHAIN_DB=$(FINAL_DB) $(OPENROAD_RUN) scripts/check_chains.tcl || status=1
 	echo "== chain flush on the final netlist"
 	scripts/chain_flush $(FINAL_DB) || status=1
+	echo "== scan outputs outside scan mode on the final netlist"
+	scripts/scan_quiet $(FINAL_DB) --work build/scan/quiet_final || status=1
 	echo "== SLVT share"
 	SLVT_DB=$(abspath $(FINAL_DB)) scripts/slvt_share || status=1
 	echo "== IR estimate of the final database"
