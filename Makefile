@@ -14,7 +14,7 @@ SIGNOFF_CORES ?= 8
 include flow/flow.mk
 include flow/views.mk
 
-.PHONY: test test-steps test-model bench bench-ci held-data bist-flags scan-quiet mutants model signoff own-checks power-sources pin-table chain-order clean
+.PHONY: test test-steps test-model bench bench-ci held-data bist-flags scan-quiet upf-check mutants model signoff own-checks power-sources pin-table chain-order clean
 
 # Run the checks that CI runs on every landing. The bench checks and the flow up to global
 # placement run side by side, as do the four checks of the placed design: one after the other
@@ -27,12 +27,17 @@ test:
 	$(MAKE) --no-print-directory -j $(TEST_JOBS) --output-sync=line PLACE_QUICK=1 test-steps
 	echo "make test: all steps passed in $$(( $$(date +%s) - start )) s"
 
-test-steps: test-model bench-ci held-data bist-flags place-ci early floorplan-check chain-check scan-quiet
+test-steps: test-model upf-check bench-ci held-data bist-flags place-ci early floorplan-check chain-check scan-quiet
 
 # Check the reference model
 test-model:
 	@echo "== reference model tests"
 	$(PYTHON) -m pytest -q model
+
+# Check that the UPF isolates every output of the switched domain
+upf-check:
+	@echo "== isolation strategies of the UPF"
+	$(PYTHON) scripts/upf_isolation_check
 
 # Run the lock, design, bench, coverage and mutant checks
 bench-ci:
