@@ -1,6 +1,6 @@
 # Clock crossings and the asynchronous reset
 
-# Bound tck to core_clk: the start bit enters through a two-register synchronizer
+# Bound tck to core_clk: the start bit and the synchronized BIST done enter through two-register synchronizers
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks core_clk]
 # Drop hold from tck to core_clk, since the clocks have no phase relation
 set_false_path -hold -from [get_clocks tck] -to [get_clocks core_clk]

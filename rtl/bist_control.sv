@@ -14,9 +14,10 @@ module bist_control (
   input  logic        table_done,
   input  logic [11:0] table_fail,
 
-  // Result registers
+  // Result registers, and done as the test-data register sees it on tck
   output logic        done,
-  output logic [11:0] fail
+  output logic [11:0] fail,
+  input  logic        done_seen
 );
 
   // Bring the start bit into core_clk
@@ -75,23 +76,70 @@ module bist_control (
     end
   end
 
-  // Keep done low at the end of a run while another start waits
+  // Bring the test-data register's synchronized done back into core_clk
+  logic seen_synced;
+
+  sync_2ff #(
+    .WIDTH(1)
+  ) u_seen_sync (
+    .clk     (clk),
+    .data_in (done_seen),
+    .data_out(seen_synced)
+  );
+
+  // Post a result only after done has been 0 for 64 cycles, over three tck periods, and the
+  // test-data register is seen holding it at 0. The fail flags then never change while a capture
+  // can take them with done at 1, also at a reset right after a run.
+  logic [6:0] low_cycles;
+  logic       post_allowed;
+
+  assign post_allowed = !done && low_cycles[6] && !seen_synced;
+
+  always_ff @(posedge clk) begin
+    if (rst || done) begin
+      low_cycles <= '0;
+    end else if (!low_cycles[6]) begin
+      low_cycles <= low_cycles + 7'd1;
+    end
+  end
+
+  // Hold a result until it can be posted, and keep done low while another start waits
+  logic        result_waiting;
+  logic [11:0] result_fail;
+  logic        result_new;
+  logic [11:0] result_next;
+  logic        start_waiting;
+  logic        post;
+
+  assign result_new = run_lost || run_end;
+  assign result_next = run_lost ? '1 : table_fail;
+  assign start_waiting = (request && !bist_start) || (running && !result_new);
+  assign post = (result_new || result_waiting) && !start_waiting && !start_edge && post_allowed;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      done <= 1'b1;
-      fail <= '1;
-    end else begin
-      if (start_edge) begin
-        done <= 1'b0;
-      end else if (run_lost || run_end) begin
-        done <= !(request && !bist_start);
-      end
+      result_waiting <= 1'b1;
+      result_fail <= '1;
+    end else if (post) begin
+      result_waiting <= 1'b0;
+    end else if (result_new) begin
+      result_waiting <= 1'b1;
+      result_fail <= result_next;
+    end
+  end
 
-      if (run_lost) begin
-        fail <= '1;
-      end else if (run_end) begin
-        fail <= table_fail;
-      end
+  // Reset lowers done and leaves the flags, which take the reset value when it is posted
+  always_ff @(posedge clk) begin
+    if (rst || start_edge) begin
+      done <= 1'b0;
+    end else if (post) begin
+      done <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && post) begin
+      fail <= result_new ? result_next : result_fail;
     end
   end
 

@@ -42,8 +42,8 @@ module config_decoder (
   input  logic         status_failed,
   input  logic [10:0]  status_index,
 
-  // Memory BIST
-  input  logic         bist_request,
+  // Memory BIST, due once every beat ahead of the start has left the ingress
+  input  logic         start_due,
   input  logic         bist_running,
   output logic         bist_start,
 
@@ -125,7 +125,7 @@ module config_decoder (
     state_next = state;
     case (state)
       IDLE: begin
-        if (bist_request) begin
+        if (start_due) begin
           state_next = BIST_DRAIN;
         end else if (config_valid && config_header) begin
           state_next = CONFIG_DRAIN;

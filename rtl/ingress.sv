@@ -17,6 +17,10 @@ module ingress #(
   input  logic         hold,
   input  logic         use_table,
 
+  // BIST start and its place in the stream
+  input  logic         start_request,
+  output logic         start_due,
+
   // Configuration beats
   output logic         config_valid,
   output logic         config_header,
@@ -115,6 +119,27 @@ module ingress #(
 
   assign head_config = packet_open ? packet_config : head_user;
 
+  // Place a BIST start in the stream: the beats in the ingress when the start is taken, and the
+  // rest of a configuration packet open at that point, go ahead of it; later beats wait for it
+  logic       request_previous;
+  logic       mark_new;
+  logic       ahead_open;
+  logic [1:0] skid_ahead;
+  logic       arrival_ahead;
+  logic       head_ahead;
+  logic       head_blocked;
+  logic       arrival_open;
+  logic       arrival_config;
+  logic       arrival_config_open;
+
+  assign mark_new = start_request && !request_previous;
+  assign arrival_ahead = mark_new || ahead_open;
+  assign head_ahead = mark_new || (skid_empty ? ahead_open : skid_ahead[read_pointer]);
+  assign head_blocked = start_request && !head_ahead;
+  assign start_due = start_request && !mark_new && !ahead_open && (skid_empty || !skid_ahead[read_pointer]);
+  assign arrival_config_open = arrival_valid ? (!pin_last && (arrival_open ? arrival_config : pin_user))
+                                             : (arrival_open && arrival_config);
+
   // Check table space and lane credits
   logic [CREDIT_WIDTH-1:0] credit [4];
   logic [3:0]              credit_available;
@@ -134,11 +159,11 @@ module ingress #(
   logic issue_bypass;
   logic pop;
 
-  assign data_head = head_valid && !head_config && !hold;
+  assign data_head = head_valid && !head_config && !hold && !head_blocked;
   assign issue_table = data_head && use_table && table_space && (&credit_available);
   assign issue_bypass = data_head && !use_table && (!bypass_valid || bypass_ready);
 
-  assign config_valid = head_valid && head_config;
+  assign config_valid = head_valid && head_config && !head_blocked;
   assign config_header = !packet_open;
   assign config_last = head_last;
   assign config_data = head_data;
@@ -162,6 +187,32 @@ module ingress #(
       skid_rows[write_pointer] <= arrival_rows;
       skid_last[write_pointer] <= pin_last;
       skid_user[write_pointer] <= pin_user;
+    end
+  end
+
+  // Tag each buffered beat that goes ahead of a waiting start
+  always_ff @(posedge clk) begin
+    if (mark_new) begin
+      skid_ahead <= 2'b11;
+    end
+    if (arrival_valid) begin
+      skid_ahead[write_pointer] <= arrival_ahead;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      request_previous <= 1'b0;
+      ahead_open <= 1'b0;
+      arrival_open <= 1'b0;
+      arrival_config <= 1'b0;
+    end else begin
+      request_previous <= start_request;
+      ahead_open <= start_request && arrival_ahead && arrival_config_open;
+      if (arrival_valid) begin
+        arrival_open <= !pin_last;
+        arrival_config <= arrival_open ? arrival_config : pin_user;
+      end
     end
   end
 

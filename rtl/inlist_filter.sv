@@ -155,6 +155,8 @@ module inlist_filter #(
   logic         issue_bypass_valid;
   logic         issue_bypass_ready;
   logic [3:0]   issue_bypass_ready_word;
+  logic         bist_request;
+  logic         start_due;
 
   ingress #(
     .LANE_CREDITS(LANE_QUEUE_DEPTH)
@@ -169,6 +171,8 @@ module inlist_filter #(
     .s_axis_tuser (s_axis_tuser),
     .hold         (hold),
     .use_table    (use_table),
+    .start_request(bist_request),
+    .start_due    (start_due),
     .config_valid (config_valid),
     .config_header(config_header),
     .config_last  (config_last),
@@ -208,7 +212,6 @@ module inlist_filter #(
   logic [10:0]  status_count;
   logic         status_failed;
   logic [10:0]  status_index;
-  logic         bist_request;
   logic         bist_running;
   logic         bist_start;
   logic         report_valid;
@@ -250,7 +253,7 @@ module inlist_filter #(
     .status_count (status_count),
     .status_failed(status_failed),
     .status_index (status_index),
-    .bist_request (bist_request),
+    .start_due    (start_due),
     .bist_running (bist_running),
     .bist_start   (bist_start),
     .report_valid (report_valid),
@@ -342,13 +345,14 @@ module inlist_filter #(
     .scan_out     (table_scan_out)
   );
 
-  // Clamp the switched domain's chain ends in the left pocket
-  iso_and #(
+  // Clamp the switched domain's chain ends with scan_mode in the left pocket, so that they are 0
+  // outside scan mode, with the table on or off; the table is always on while scan_mode is 1
+  scan_gate #(
     .WIDTH(18)
   ) u_iso_scan (
-    .data_in (table_scan_out),
-    .isolate (clamp_left),
-    .data_out(scan_out[17:0])
+    .data_in  (table_scan_out),
+    .scan_mode(scan_mode),
+    .data_out (scan_out[17:0])
   );
 
   // Clamp the loader and credit signals in the ingress pocket
@@ -423,6 +427,7 @@ module inlist_filter #(
   logic        tap_start;
   logic        bist_done;
   logic [11:0] bist_fail;
+  logic        tap_done_synced;
 
   bist_control u_bist_control (
     .clk        (core_clk),
@@ -435,7 +440,8 @@ module inlist_filter #(
     .table_done (bist_table_done),
     .table_fail (bist_table_fail),
     .done       (bist_done),
-    .fail       (bist_fail)
+    .fail       (bist_fail),
+    .done_seen  (tap_done_synced)
   );
 
   // Test-data register
@@ -451,6 +457,7 @@ module inlist_filter #(
     .bist_done    (bist_done),
     .bist_fail    (bist_fail),
     .table_powered(table_on),
+    .done_synced  (tap_done_synced),
     .start        (tap_start)
   );
 

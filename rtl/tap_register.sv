@@ -11,11 +11,11 @@ module tap_register (
   input  logic        bist_done,
   input  logic [11:0] bist_fail,
   input  logic        table_powered,
+  output logic        done_synced,
   output logic        start
 );
 
   // Bring done and the power state into tck
-  logic done_synced;
   logic powered_synced;
 
   sync_2ff #(
@@ -26,7 +26,8 @@ module tap_register (
     .data_out({powered_synced, done_synced})
   );
 
-  // Sample the fail flags only while done is settled, because they change only while done is 0
+  // Sample the fail flags only while done is settled, because they change only while this
+  // register's synchronized done is 0
   logic [11:0] fail_sampled;
   assign fail_sampled = done_synced ? bist_fail : '1;
 

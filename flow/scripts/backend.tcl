@@ -497,7 +497,7 @@ proc protected_buffers {block} {
       if {$direction eq "down" && [$iterm isOutputSignal]} {
         continue
       }
-      if {$direction eq "down" && !$buffer && ($kind eq "bypass" || [string match u_iso_*/g_clamp* $name]
+      if {$direction eq "down" && !$buffer && ($kind eq "bypass" || [string match u_iso_*/g_clamp* $name] || [string match u_iso_scan/g_gate* $name]
         || [is_register [$inst getMaster]] || ![regexp {^(u_iso_[a-z]+/)?[^/]+$} $name])} {
         continue
       }

@@ -320,9 +320,9 @@ proc scan_wire {entry order exit} {
   return [expr {$wire + [scan_distance $previous $exit]}]
 }
 
-# Where chain K ends: the A pin of its isolation clamp in u_iso_scan (chains of the switched
-# domain) or of its scan_mode gate in u_scan_gate (always-on chains, from the first one of the plan's
-# always-on groups), which drives scan_out[K]
+# Where chain K ends: the A pin of its scan_mode gate, in u_iso_scan for chains of the switched
+# domain (the gates are also their isolation clamps) or in u_scan_gate for always-on chains (from
+# the first one of the plan's always-on groups), which drives scan_out[K]
 proc scan_chain_end {block chain} {
   set port [scan_port $block scan_out $chain]
   if {$port eq "NULL"} {
@@ -333,8 +333,8 @@ proc scan_chain_end {block chain} {
     set name "u_scan_gate/g_gate\[[expr {$chain - [scan_first_chain AON]}]\].u_gate"
     set why "always-on chains end on the scan_mode gates of u_scan_gate"
   } else {
-    set name "u_iso_scan/g_clamp\[$chain\].u_clamp"
-    set why "chains of the switched domain end on the clamps of u_iso_scan, which the RTL has from commit 7039352"
+    set name "u_iso_scan/g_gate\[$chain\].u_gate"
+    set why "chains of the switched domain end on the scan_mode gates of u_iso_scan"
   }
   set gate [$block findInst [string map {[ \\[ ] \\]} $name]]
   if {$gate eq "NULL"} {
