@@ -211,6 +211,9 @@ value: every valid row is selected in ``not_in`` mode and none in ``in`` mode.
 While the mode is ``bypass``, the list is invalid or the list is empty, rows
 take the always-on bypass path at one beat per cycle and the table is not
 used. In ``bypass`` mode the switched domain (``VDD_SW``) is powered down.
+In modes ``in`` and ``not_in`` it stays on, also after a failed load and with
+the empty list, unless a power fault has taken it down
+(see `Power handshake`_).
 
 Configuration packets
 ---------------------
@@ -220,8 +223,11 @@ Every beat up to and including the one with ``s_axis_tlast`` belongs to it,
 whatever their ``tuser``. Configuration packets are consumed and never
 forwarded. A configuration packet takes effect only after every data row that
 arrived before it has left the egress, and no data row that arrives after it
-enters the table before it has been carried out. ``s_axis_tready`` is held
-at 0 while a packet waits or is being loaded.
+enters the table before it has been carried out. Beats that cannot go on yet
+wait in a two-beat buffer at the ingress, and ``s_axis_tready`` is 0 while the
+buffer is full. While a packet waits, at most one beat after its header is
+taken. While a load runs, or a BIST start waits or runs, at most two data
+beats are taken.
 
 The first beat is the header. Its ``tkeep`` is not read.
 
@@ -253,7 +259,8 @@ The first beat is the header. Its ``tkeep`` is not read.
 
 A **bypass** packet sets the mode to ``bypass``, makes the list invalid and
 powers the table down. Its other beats are not read. It produces no egress
-beat. A packet with an unknown opcode is consumed with no effect.
+beat. A packet with an unknown opcode is consumed with no effect, once every
+earlier data row has left, like any packet.
 
 A **load** packet sets the mode, loads the list and produces exactly one status
 beat. The beats after the header carry the constants: every valid row of those
@@ -438,14 +445,27 @@ The power manager may take any time to answer. The block never lowers
 ``pwr_ack`` has fallen.
 
 A fall of ``pwr_ack`` while ``pwr_req`` is 1 and ``pwr_ack`` had risen is a
-power fault. The block then raises isolation at once, asserts the table
-reset, clears its count of beats in the table, stops the table clock, lowers
-``pwr_req`` and reaches the off state without further help. The list becomes
-invalid. Rows inside the table are lost. The block emits one status beat with
-the power fault bit set and the number of lost data beats, in the place of
-those beats in the stream. A load that was running ends with this status beat
-in place of its own, and its remaining beats are consumed. A BIST run that was
-running ends with done and fail both at 1.
+power fault. The block then raises isolation, asserts the table reset, clears
+its count of beats in the table, stops the table clock, lowers ``pwr_req``
+and reaches the off state without further help. The clamps close on the
+second edge after ``pwr_ack`` falls. A power manager that lowers ``pwr_ack``
+without a request keeps ``VDD_SW`` in range for at least 3 ``core_clk``
+cycles after it. A fall first sampled on power-down edge 10, where
+``pwr_req`` falls, ends the power-down normally, with no status beat.
+
+After a power fault the list is invalid. Rows inside the table are lost, and a
+row taken up to one edge after the edge that samples the fall can be among
+them. The block emits one status beat with the power fault bit set and the
+number of lost data beats, in the place of those beats in the stream. Rows
+still in the block that are not lost may leave with the list already invalid.
+When no row is lost, the place of the status beat among them is free.
+
+A load that was running ends with the fault's status beat in place of its own,
+and its remaining beats are consumed. It leaves the mode that it set. A load
+that still waits for its power-up is carried out after the fault, with its own
+status beat. A BIST run that was running ends with done and fail both at 1. A
+BIST start that has not yet begun its run is carried out after the fault, in
+its place.
 
 While ``scan_mode`` is 1, ``pwr_req`` is 1.
 
@@ -522,12 +542,16 @@ sampled by this block on ``tck`` edges:
    * - 15
      - start bit as held in the update stage
 
+While done reads 0, bits 13:1 read 1.
+
 Memory BIST
 ~~~~~~~~~~~
 
 A rising edge of the start bit, as seen by the core clock, starts one memory
-BIST run. Holding the bit at 1 starts nothing more, selecting the register
-alone starts nothing, and a start bit left at 1 across a reset starts nothing.
+BIST run. Holding the bit at 1 starts nothing more. A rising edge during a run
+starts one more run after it, and done stays 0 until that run ends. Selecting
+the register alone starts nothing, and a start bit left at 1 across a reset
+starts nothing.
 A start is carried out like a configuration packet: data beats wait at the
 ingress, the table path empties, and the table is powered up if it is off.
 The run tests all 12 macros at the core clock with March C-
