@@ -178,6 +178,14 @@ area, and every output port is driven from the always-on domain. The top
 needs no isolation of its own for the block. The off value of each clamped
 signal is listed in the interface specification, section Isolation.
 
+The hand-off power intent (``inlist_filter.upf``) describes the clamps as
+isolation strategies of ``PD_TABLE`` in its parent, so that no tool adds
+isolation of its own. AND2 cells with clamp value 0 take the ingress and
+egress signals, and OR2 cells with clamp value 1 take BIST done and the fail
+flags, each enabled high by a pocket's isolation enable. AND2 cells with
+clamp value 0 take the chain ends (``u_table/scan_out``), enabled by
+``scan_mode`` with sense low.
+
 Clocks and port timing
 ----------------------
 
@@ -399,12 +407,11 @@ input, so a bit is inverted at every flop. The chain order file
 ``build/views/inlist_filter_chains.txt`` lists each chain's flops from
 ``scan_in`` to ``scan_out`` with that parity (``make chain-order``).
 
-The ends of chains 0 to 17 pass isolation clamps with off value 0, and the
-ends of chains 18 to 23 pass AND gates with ``scan_mode`` (``u_scan_gate``).
-Every bit of ``scan_out`` is therefore 0 outside scan mode, whether the
-table is powered or not, as the interface specification, section Ports,
-describes. r26 is the first run with the gates, so in r25's netlist
-``scan_out[23:18]`` still show the last flops of their chains.
+The end of every chain passes an AND gate with ``scan_mode``, in
+``u_iso_scan`` for chains 0 to 17, whose gates are also their isolation
+clamps, and in ``u_scan_gate`` for chains 18 to 23. Every bit of
+``scan_out`` is therefore 0 outside scan mode, whether the table is powered
+or not, as the interface specification, section Ports, describes.
 
 Resets
 ------

@@ -139,13 +139,13 @@ The scan ports exist from the first RTL so that the RTL, the netlists and the
 LEF agree. In the RTL and the synthesized netlist ``scan_out`` is held at 0
 and ``scan_in`` and ``scan_en`` are not read; the chains are stitched in
 layout. Chains 0 to 17 hold the switched domain's flops, 18 to 22 the
-always-on flops of ``core_clk`` and 23 those of ``tck``. The ends of chains
-0 to 17 pass an isolation clamp (off value 0) in the left pocket, so that a
-powered-down table leaves them at 0. The ends of chains 18 to 23 pass an AND
-gate with ``scan_mode``. Every bit of ``scan_out`` is therefore 0 while
-``scan_mode`` is 0, whether the table is powered or not. ``scan_mode`` is
-read from the start: it enables every clock gate, forces ``pwr_req`` to 1,
-holds the isolation enables inactive and opens the gates of chains 18 to 23.
+always-on flops of ``core_clk`` and 23 those of ``tck``. The end of every
+chain passes an AND gate with ``scan_mode``, and the gates of chains 0 to 17
+(``u_iso_scan``, in the left pocket) are also their isolation clamps. Every
+bit of ``scan_out`` is therefore 0 while ``scan_mode`` is 0, whether the
+table is powered or not. ``scan_mode`` is read from the start: it enables
+every clock gate, forces ``pwr_req`` to 1, holds the isolation enables
+inactive and opens the gates of every chain.
 
 Every output port is driven straight by a register. Both AXI4-Stream
 interfaces follow the AXI4-Stream protocol: a transfer happens on a rising
@@ -369,9 +369,10 @@ seen at the ports:
 * The loader and lookups never run together: a load starts only after the
   table path is empty, and data beats wait at the ingress until it ends.
 * Memory BIST and traffic never run together, by the same rule.
-* A BIST start that arrives while a configuration packet is waiting or
-  loading is carried out after it. A configuration packet that arrives during
-  a BIST run waits for the run to end.
+* A BIST start is carried out after every configuration packet whose header
+  was transferred by the edge where the core takes the start (see
+  `Memory BIST`_), and before every packet whose header was transferred
+  later.
 
 Results leave strictly in arrival order whatever the order of lookups.
 
@@ -402,8 +403,8 @@ form a four-phase handshake with the chip power manager:
 Once a sequence has started, its steps follow at fixed ``core_clk`` edges.
 Power-up counts from edge 0, the rising edge at which the block first
 samples ``pwr_ack`` at 1. Power-down counts from edge 0, the edge that
-transfers the header of a bypass packet, when the table is on, no BIST
-start waits and every earlier beat has left the egress. A table reset or
+transfers the header of a bypass packet, when the table is on, no earlier
+BIST start waits and every earlier beat has left the egress. A table reset or
 table clock enable that changes on an edge acts on the table from the next
 edge on.
 
@@ -473,9 +474,10 @@ Isolation
 ---------
 
 Every signal from the table into the always-on logic passes a clamp, an AND
-gate (off value 0) or an OR gate (off value 1), enabled by a registered
-isolation enable from the power sequencer. While ``scan_mode`` is 1 the
-isolation enables are held inactive after their registers.
+gate (off value 0) or an OR gate (off value 1). The clamps of the chain ends
+are enabled while ``scan_mode`` is 0. Every other clamp is enabled by a
+registered isolation enable from the power sequencer, and while ``scan_mode``
+is 1 these enables are held inactive after their registers.
 
 .. list-table::
    :header-rows: 1
@@ -499,7 +501,7 @@ isolation enables are held inactive after their registers.
    * - BIST fail flags (12)
      - 1
      - per-macro result
-   * - ends of scan chains 0 to 17
+   * - ends of scan chains 0 to 17, enabled by ``scan_mode`` at 0
      - 0
      - ``scan_out[17:0]``
 
@@ -552,18 +554,38 @@ BIST run. Holding the bit at 1 starts nothing more. A rising edge during a run
 starts one more run after it, and done stays 0 until that run ends. Selecting
 the register alone starts nothing, and a start bit left at 1 across a reset
 starts nothing.
-A start is carried out like a configuration packet: data beats wait at the
-ingress, the table path empties, and the table is powered up if it is off.
+
+The core takes a start on the ``core_clk`` edge at which the start bit's rise
+leaves its two-register synchronizer after the Update-DR, and the start takes
+its place in the stream at that edge. Every beat transferred at the ingress at
+or before that edge is carried out before the run, and a configuration packet
+whose header was transferred by then goes before the run as a whole, its
+later beats included. Every data beat or packet transferred after that edge
+waits until the run has ended. As for a load, the table path then empties and
+the table is powered up if it is off.
+
 The run tests all 12 macros at the core clock with March C-
 (``{w0}; up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); {r0}``, with 0 the
 all-zero word and 1 the all-one word) and ends with done at 1 and each fail
 flag at 1 for a macro in which some read differed.
 
-Done and the fail flags are always-on registers. Reset sets all of them to 1.
-Done falls when a start is taken and rises when that run ends, when the fail
-flags are loaded with its result. A power fault during a run sets done and
-every fail flag. The macros' contents are lost, so the list is invalid after
-a run. If the mode is ``bypass``, the table is powered down again after it.
+Done and the fail flags are always-on registers. The fail flags change only
+while the test-data register cannot sample them, which is when done has been
+0 for 64 ``core_clk`` cycles and the register's synchronized done, brought
+back to ``core_clk`` through two registers, reads 0. Done falls when a start
+is taken. At the end of the run the fail flags are loaded with its result and
+done rises on the same edge if both conditions hold, or else on the first
+edge where they do. With ``tck`` running they already hold when a run ends
+normally. A power fault during a run loads every fail flag with 1 in the same
+way.
+
+Reset lowers done at once. The fail flags are then set to 1 and done rises
+once both conditions hold, which with ``tck`` at 50 MHz is about 64 to 70
+``core_clk`` cycles after the reset is released. While ``tck`` is stopped,
+done stays 0 and the fail flags keep their values.
+
+The macros' contents are lost, so the list is invalid after a run. If the
+mode is ``bypass``, the table is powered down again after it.
 
 A run starts when the table path is empty and the table is on, and then
 takes a fixed time. Done is read through the test-data register, whose
@@ -596,10 +618,11 @@ Resets
    * - ``core_rst_n`` at 0
      - 8 ``core_clk`` cycles
      - Clears every core-clock register of the always-on logic: mode
-       ``bypass``, list invalid, BIST done and fail at 1, egress and ingress
-       empty, ``s_axis_tready`` and ``m_axis_tvalid`` at 0. Raises isolation,
-       asserts the table reset and lowers ``pwr_req`` (see below for when). Rows in flight
-       are lost. If ``pwr_ack`` is 1, the block waits for it to fall before it
+       ``bypass``, list invalid, BIST done at 0 (see `Memory BIST`_ for the
+       fail flags), egress and ingress empty, ``s_axis_tready`` and
+       ``m_axis_tvalid`` at 0. Raises isolation, asserts the table reset
+       and lowers ``pwr_req`` (see below for when). Rows in flight are
+       lost. If ``pwr_ack`` is 1, the block waits for it to fall before it
        can power up again. The test-data register is not touched, and a start
        bit held there starts nothing.
    * - ``tap_reset`` at 1
