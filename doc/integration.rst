@@ -8,22 +8,19 @@ always-on ``VDD`` and ``VDD_SW``, which the chip power manager switches for
 the set table. This page tells you how to place, supply, clock, constrain
 and test the block in the chip's top.
 
-The geometry on this page (outline, pins, bump sites and power grid) is
-r26's, while the figures of clock insertion and skew, worst slack, IR drop,
-power and scan chain lengths are r25's until r26's sign-off exists. Each
-such figure names r25 in its table's title or beside it, so that you can
-find and renew them together. The tables of the outline and the pins are
-generated from r26's placed database, whose pins are final because no stage
-after the power grid moves a pin.
+The geometry on this page is that of the run of record, and the figures
+measured on its layout (slack, clock arrival, IR drop, power, area and chain
+lengths) stand together in one table in section Figures and open items. The
+tables of the outline and the pins are generated from the run's placed
+database, whose pins are final because no stage after the power grid moves a
+pin.
 
 Hand-off views
 --------------
 
 ``make views`` builds the views from the final database into
 ``build/views/``. The abstract and the timing models are committed in
-``views/``. Until r26's final database exists, both the built and the
-committed views are r25's, whose abstract is 270.540 um wide, so take the
-outline and the pins from the tables on this page.
+``views/``, built from the final database of the run of record.
 
 .. list-table::
    :header-rows: 1
@@ -36,24 +33,27 @@ outline and the pins from the tables on this page.
        their masters (the kit's memories have no layout)
    * - ``build/views/inlist_filter.v``
      - netlist of the final database
-   * - ``build/views/inlist_filter.pg.v``
+   * - ``build/views/inlist_filter_pg.v``
      - the same netlist with the supply ports ``VDD``, ``VDD_SW`` and
        ``VSS`` connected to every cell and macro
    * - ``build/views/inlist_filter.spef``
      - parasitics of the routed design
-   * - ``build/views/inlist_filter_func.sdc``, ``_bypass.sdc``,
+   * - ``build/views/sdc/inlist_filter_func.sdc``, ``_bypass.sdc``,
        ``_mbist.sdc``, ``_shift.sdc``
      - constraints of the four modes
    * - ``build/views/inlist_filter.upf``
      - power intent with the domains, supply states and isolation
-   * - ``build/views/ir_vdd.png``, ``ir_vdd_sw.png``, ``ir_vss.png``
-     - static IR drop maps of the three rails
+   * - ``build/views/ir/ir_VDD.png``, ``ir_VDD_SW.png``, ``ir_VSS.png``
+     - static IR drop maps of the three rails, by the project's estimate at
+       1.25 times the power
    * - ``build/views/inlist_filter_chains.txt``
      - scan chain order (``make chain-order``)
    * - ``views/inlist_filter.lef``
      - abstract of the L-shaped outline, its pins and obstructions
-   * - ``views/inlist_filter_ss.lib``, ``_tt.lib``, ``_ff.lib``
-     - timing models at the three corners
+   * - ``views/inlist_filter_func_ss.lib``, ``_func_tt.lib``,
+       ``_func_ff.lib``
+     - timing models of mode ``func`` at the three corners (``bypass`` has
+       the same arcs)
 
 Outline and placement
 ---------------------
@@ -67,12 +67,12 @@ The notch takes the die's upper-right corner, a third of the width and 40%
 of the height. The block's DEF gives the bounding box as the die, with a
 placement blockage over the notch and a routing obstruction on every routing
 layer that starts 0.1 um inside the notch's edges. The LEF describes the L
-itself. The M8 and M9 straps stop 0.5 um short of the notch, and in r25's
-GDS no shape of the block reaches more than 0.06 um into it (wires on M2
-and M3 at the obstruction's edge), so the page decoder and the top may use
-every layer there. r25's GDS also carries the placement blockages on layer
-31/0, one of them over the whole notch. That layer is not in the kit's
-layer map, so leave it out when you merge.
+itself. The M8 and M9 straps stop 0.5 um short of the notch, and no other
+shape of the block reaches past the routing obstruction's edge, 0.1 um
+inside it, so the page decoder and the top may use every layer there. The
+GDS also carries the placement blockages on layer 31/0, one of them over the
+whole notch. That layer is not in the kit's layer map, so leave it out when
+you merge.
 
 Place the page decoder in the notch, abutting its two inner edges. The
 ingress pins stand on those edges (lanes 0 and 1 and the stream controls on
@@ -125,7 +125,7 @@ straps of that net under it over the whole overlap. Sign-off feeds the grid
 at 1.6 um points that tile those overlaps, so a pad that reaches only part
 of a strap leaves the block with more drop than sign-off reads.
 
-.. list-table:: Bump sites of the r26 outline (x, y in um from the block origin)
+.. list-table:: Bump sites (x, y in um from the block origin)
    :header-rows: 1
    :widths: 12 38 50
 
@@ -167,9 +167,11 @@ the power manager must drive it from ``core_clk`` as well. Each way has
 550 ps outside the block.
 
 A fall of ``pwr_ack`` that the block did not request is a power fault. The
-block then isolates the table at once, resets it, lowers ``pwr_req`` and
-reaches the off state alone. Rows inside the table are lost and reported in
-one status beat, and the list becomes invalid. While ``scan_mode`` is 1,
+block then isolates and resets the table, lowers ``pwr_req`` and reaches the
+off state alone. The interface specification, section Power handshake, gives
+the edge on which the clamps close and how long ``VDD_SW`` must stay in range
+after the fall. Rows inside the table are lost and reported in one status
+beat, and the list becomes invalid. While ``scan_mode`` is 1,
 ``pwr_req`` is held at 1, so the power manager must keep ``VDD_SW`` on
 during scan test.
 
@@ -193,40 +195,14 @@ Clocks and port timing
 other. In scan shift both run at 100 MHz. Each has one tree inside the block,
 and the table branch of ``core_clk`` passes an always-on clock gate.
 
-.. list-table:: Clock insertion and skew at the flip-flops, sign-off of r25
-   :header-rows: 1
-   :widths: 10 30 14 24 22
-
-   * - corner
-     - ``core_clk`` insertion, min / mean / max (ps)
-     - ``core_clk`` skew (ps)
-     - ``core_clk`` skew at port registers (ps, at most 50)
-     - ``tck`` insertion mean, skew (ps)
-   * - SS
-     - 472 / 515 / 557
-     - 85
-     - 34.3
-     - 53, 3.0
-   * - TT
-     - 353 / 391 / 433
-     - 80
-     - 41.6
-     - 39, 1.6
-   * - FF
-     - 282 / 323 / 367
-     - 85
-     - 44.1
-     - 30, 1.2
-
-The insertion delay counts from the clock pin to the 13,365 flip-flops of
-``core_clk`` and the 21 of ``tck``. The memories' clock pins take an earlier
-tap of the tree and are left out.
-
 Every port budget counts from the mean clock arrival at the block's port
 registers, so balance the top's clock at the block's pin against the
-neighbour's flops by that mean insertion. The minimum delay of every budget
-is 0. Every input is timed with a ``BUFx4_ASAP7_75t_R`` driver, and every
-output but ``s_axis_tready`` with 8 fF of load.
+neighbour's flops by that mean insertion. The specification allows the clock
+of each port register to differ from that mean by at most 50 ps. Section
+Figures and open items gives the mean at each corner and the registers that
+miss the 50 ps. The minimum
+delay of every budget is 0. Every input is timed with a ``BUFx4_ASAP7_75t_R``
+driver, and every output but ``s_axis_tready`` with 8 fF of load.
 
 .. list-table:: Port budgets outside the block
    :header-rows: 1
@@ -286,67 +262,23 @@ and reads power, IR drop and clock-pin slew at TT. One set of RC rules
 serves every corner, so one SPEF serves them all. The memories have a
 typical view only, used at every corner with 10% of derate in place of 5%.
 
-.. list-table:: Worst slack at sign-off of r25, every mode
-   :header-rows: 1
-   :widths: 20 40 40
-
-   * - corner
-     - setup (ps)
-     - hold (ps)
-   * - SS
-     - +11.8
-     - +2.7
-   * - TT
-     - +154.1
-     - +6.4
-   * - FF
-     - +199.0
-     - +4.3
-
 IR drop
 -------
 
-The figures below are static drops inside the block, from ideal supplies at
-the bump sites. The drop of the top's own path to those bumps (package,
-bumps and the chip grid) adds to them, so the chip shares out its budget of
-3% at 1.25 times the workload's power between its own path and the block.
-On the estimate below the block leaves you about 0.9% of ``VDD_SW``.
-These figures are r25's. They were read with r25's bump sites, which
-differ from r26's at (150, 0), (150, 50) and (200, 0), and with one feed
-point at the middle of each strap under a pad.
+The block's IR drop figures (section Figures and open items) are static
+drops inside the block, from ideal supplies at the bump sites. The drop of
+the top's own path to those bumps (package, bumps and the chip grid) adds to
+them, so the chip shares out its budget of 3% at 1.25 times the workload's
+power between its own path and the block. On each rail the block leaves you
+the 3% less its estimate at 1.25 times the power.
 
-.. list-table:: Static IR drop of r25
-   :header-rows: 1
-   :widths: 12 30 30 28
-
-   * - rail
-     - sign-off at the workload's power (at most 2.4%)
-     - estimate at 1.25 times the power (at most 3%)
-     - worst point
-   * - ``VDD``
-     - 1.88%
-     - 1.92%
-     - a clock buffer at the top of the notch's left strip, (179.8, 160.7)
-       in both
-   * - ``VDD_SW``
-     - 7.48%, open
-     - 2.12%
-     - reorder buffer 2 at (130.4, 23.7) at sign-off, the lower left corner
-       (8.5, 20.8) in the estimate
-   * - ``VSS``
-     - 4.24%, open
-     - 1.97%
-     - reorder buffer 2 at sign-off, a memory clock buffer at (173.1, 84.8)
-       in the estimate
-
-Sign-off counts the memories' Liberty power plus a locked figure per macro.
-r25 ran under a lock that added 3.0 mW to each set bank and 1.5 mW to each
-reorder buffer, so it counted 5.9 and 7.1 mW where the requirements count
-3.0 and 1.5 mW, and ``VDD_SW`` and ``VSS`` stay open. The lock now adds
-0.1 mW to a set bank and nothing to a reorder buffer, and the next sign-off
-reads the drop with those figures. The estimate (``make ir-estimate``) uses
-the requirements' macro figures and Liberty at TT with 0.2 transitions a
-cycle. Sign-off's total power on the workload is 126.8 mW at TT (r25).
+Sign-off reads the drop at the workload's power. It counts each memory at its
+Liberty power plus the specification's figure for the macro, which adds
+0.1 mW to a set bank and nothing to a reorder buffer, since the reorder
+buffer's Liberty power (5.6 mW) is already above the 1.5 mW that the
+requirements count. The estimate (``scripts/ir_estimate``) counts the
+memories at the requirements' 3.0 and 1.5 mW and the cells by Liberty at TT
+with 0.2 transitions a cycle.
 
 Test access
 -----------
@@ -378,29 +310,26 @@ The block has 24 scan chains, each within one clock and one power domain,
 stitched by location in the layout. ``scan_in[n]`` and ``scan_out[n]`` are
 the ends of chain *n*.
 
-.. list-table:: Scan chains of r25
+.. list-table:: Scan chains
    :header-rows: 1
-   :widths: 16 16 16 52
+   :widths: 20 40 40
 
    * - chains
      - domain
      - clock
-     - flops per chain
    * - 0 to 17
      - ``PD_TABLE``
      - ``core_clk``
-     - 592 (0 to 12), 591 (13 to 17)
    * - 18 to 22
      - ``PD_AON``
      - ``core_clk``
-     - 543 (18), 542 (19 to 22)
    * - 23
      - ``PD_AON``
      - ``tck``
-     - 18
 
-That is 13,380 flops in all. Both clocks shift at 100 MHz. Hold ``scan_mode``
-at 1 for the whole test, and ``scan_en`` at 1 to shift and at 0 to capture.
+A chain holds at most 600 flops. Both clocks shift at 100 MHz. Hold
+``scan_mode`` at 1 for the whole test, and ``scan_en`` at 1 to shift and at 0
+to capture.
 ``scan_mode`` enables every clock gate, holds the isolation enables inactive
 and holds ``pwr_req`` at 1. Each flop's ``QN`` drives the next flop's scan
 input, so a bit is inverted at every flop. The chain order file
@@ -424,8 +353,35 @@ register alone. Hold it high for at least 2 ``tck`` cycles. The two resets
 need no order between them. What each reset clears, and when the ports
 respond, is given in the interface specification, section Resets.
 
-Estimates and open items
-------------------------
+Figures and open items
+----------------------
+
+.. list-table:: Figures of run r26 (whole sign-off ``r26_whole``)
+   :header-rows: 1
+   :widths: 55 45
+
+   * - figure
+     - value
+   * - worst setup slack, ``func``, ``bypass`` and ``mbist``
+     - +14.9 ps at SS, +175.3 at TT, +240.1 at FF
+   * - worst setup slack, ``shift``
+     - +691.9 ps at SS, +789.6 at TT, +843.4 at FF
+   * - worst hold slack, every mode
+     - +11.0 ps at SS, +11.3 at TT, +8.7 at FF
+   * - mean ``core_clk`` arrival at the 639 port registers
+     - 465.6 ps at SS, 351.5 at TT, 289.0 at FF
+   * - static IR drop at the workload's power (at most 2.4%)
+     - ``VDD`` 2.18%, ``VDD_SW`` 2.06%, ``VSS`` 2.30%
+   * - IR drop estimate at 1.25 times the power (at most 3%)
+     - ``VDD`` 2.27%, ``VDD_SW`` 2.12%, ``VSS`` 2.14%
+   * - total power on the workload at TT
+     - 97.0 mW
+   * - die, the bounding box of the L (at most 44,600 um2)
+     - 44,529 um2
+   * - utilization of the L (54% planned)
+     - 53.8%
+   * - flops per scan chain
+     - 18 to 592
 
 Some figures rest on models that the kit gives only in part, and are
 estimates:
@@ -433,20 +389,14 @@ estimates:
 * Timing of every path through a memory, since the memories have a typical
   view only.
 * Power and IR drop, since the memories' power is their Liberty figure plus
-  the locked figure per macro, and the activity comes from a run without
-  cell delays.
+  the specification's figure per macro, and the activity comes from a run
+  without cell delays.
 
-The block is not signed off. Its open items stand in ``signoff/pending``:
+The block is not signed off. Its one open item stands in
+``signoff/pending``:
 
-* IR drop of ``VDD_SW`` and ``VSS`` at sign-off, with r25's macro power
-  (table above).
-* Utilization of 53.1% of the L on r25's final database, against the 54%
-  that r26's smaller outline is sized for.
-* At r25's global placement 99 cells still overlapped the notch or a macro
-  halo, which detailed placement cleared.
-* The four-state run with the table unknown has left out
-  ``scan_out[23:18]`` up to r25, whose netlist has no gates on them. r26's
-  final netlist is the first that can include them.
-
-The specification's goal for the die is at most 44,600 um2. r26's bounding
-box is within it (see the outline table), where r25's was 45,288 um2.
+* Port skew of ``core_clk`` at three port registers in the left pocket
+  (``u_power_sequencer/ack_pin``, ``pwr_req`` and ``isolate_left``), whose
+  clocks arrive up to 55.9, 59.6 and 60.7 ps after the mean at SS, TT and
+  FF, against 50 ps. This eats into the 550 ps that the top has for the
+  power handshake.
