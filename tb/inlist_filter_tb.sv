@@ -52,6 +52,9 @@ module inlist_filter_tb;
   localparam int unsigned BIST_BYPASS_EDGES = 2595;
   localparam int unsigned BIST_RUN_CYCLES = 2565;
 
+  // Done rises about 70 core_clk cycles after a reset, and the capture stage sees it two tck edges later
+  localparam int unsigned RESET_DONE_TCK = 8;
+
   // Data beats that the ingress can hold while a BIST start waits
   localparam int unsigned HELD_BEATS = 2;
 
@@ -1827,8 +1830,13 @@ module inlist_filter_tb;
     tap_step(1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, tdo);
     tap_shift_bits('0, 16, tdo_bits);
     tap_idle(1);
+
+    // Done is still low from the reset, and bits 13:1 read 1 whichever it reads
     expect_capture("capture after both resets", tdo_bits[15:0], capture_value(1'b1, FLAGS_ALL, 1'b0, 1'b0),
-                   16'hBFFF);
+                   16'hBFFE);
+    tap_idle(RESET_DONE_TCK);
+    tap_read(value, 1'b0);
+    expect_capture("done after both resets", value, capture_value(1'b1, FLAGS_ALL, 1'b0, 1'b0), 16'hBFFF);
     cycles(100);
     stop_feeder();
     wait_drain("after both resets");
@@ -1848,7 +1856,7 @@ module inlist_filter_tb;
         end
         tap_idle(1);
       join
-      cycles(20);
+      tap_idle(RESET_DONE_TCK);
       expect_no_run($sformatf("core reset %0d cycles into the start crossing", k), 2, 1'b1);
       tap_read(value, 1'b0);
     end
@@ -1918,7 +1926,8 @@ module inlist_filter_tb;
     logic [15:0] value;
     logic        tdo;
 
-    // Every captured and shifted bit
+    // Every captured and shifted bit, once done has risen after the reset
+    tap_idle(RESET_DONE_TCK);
     for (int k = 0; k < 3; k++) begin
       tdi_bits = {$urandom, $urandom};
       tdi_bits[32] = 1'b0;
