@@ -4,8 +4,10 @@
 // The mutant check simulates a flattened netlist in which only ports, kit cells and macros keep
 // their names. The bench therefore watches the table clock gate, the isolation inverters and the
 // clamp cells through probes bound into those cells, and finds each one by its instance path.
-// The probe of the AND clamps also lands in the AND gates of u_scan_gate, which are no clamps:
-// scan_mode, not an isolation enable, holds the always-on chain ends scan_out[23:18] at 0.
+// The clamps of chain ends 0 to 17 (u_iso_scan) and the gates of the always-on chain ends 18 to 23
+// (u_scan_gate) are AND gates with scan_mode, not with an isolation enable, so they hold scan_out
+// at 0 with the table on as well. The left pocket has no isolation inverter, so its enable is read
+// at the OR clamps of the BIST result.
 package power_isolation_pkg;
 
   localparam int GROUP_SCAN = 0;
@@ -27,7 +29,9 @@ package power_isolation_pkg;
 
   // Clamp probes
   drive_t      drive = DRIVE_NONE;
+  drive_t      chain_end_drive = DRIVE_NONE;
   int unsigned clamp_checks = 0;
+  int unsigned chain_end_checks = 0;
   int unsigned clamp_errors = 0;
   string       first_clamp_error = "";
   int unsigned clamps_found [GROUPS] = '{0, 0, 0, 0};
@@ -38,6 +42,7 @@ package power_isolation_pkg;
   int unsigned clock_gates_found = 0;
   logic [POCKETS-1:0] isolation = '0;
   int unsigned enables_found = 0;
+  int unsigned left_enable_pins = 0;
 
   function automatic logic contains(input string text, input string part);
     for (int start = 0; start + part.len() <= text.len(); start++) begin
@@ -63,7 +68,6 @@ package power_isolation_pkg;
   function automatic int pocket_of(input string path);
     if (contains(path, "u_iso_ingress.")) return POCKET_INGRESS;
     if (contains(path, "u_iso_egress.")) return POCKET_EGRESS;
-    if (contains(path, "u_iso_scan.")) return POCKET_LEFT;
     return -1;
   endfunction
 
@@ -110,6 +114,23 @@ module and_clamp_probe (
     end
   end
 
+  // Drive the chain ends alone, with the table on
+  always @(chain_end_drive) begin
+    if (group == GROUP_SCAN || scan_gate) begin
+      case (chain_end_drive)
+        DRIVE_ONES: force AND2x2_ASAP7_75t_R.A = 1'b1;
+        DRIVE_ZEROS: force AND2x2_ASAP7_75t_R.A = 1'b0;
+        default: release AND2x2_ASAP7_75t_R.A;
+      endcase
+    end
+  end
+
+  always @(chain_end_checks) begin
+    if ((group == GROUP_SCAN || scan_gate) && chain_end_checks != 0 && result != 1'b0) begin
+      clamp_error($sformatf("%s passes %b with input %b and scan_mode %b, table on", path, result, data, enable));
+    end
+  end
+
   // Check only on a new count, because the start value of clamp_checks also wakes this process
   always @(clamp_checks) begin
     if (group >= 0 && clamp_checks != 0 && result != 1'b0) begin
@@ -137,6 +158,17 @@ module or_clamp_probe (
     group = clamp_group(path);
     if (group >= 0) begin
       clamps_found[group]++;
+    end
+    if (group == GROUP_BIST) begin
+      left_enable_pins++;
+      isolation[POCKET_LEFT] = enable;
+    end
+  end
+
+  // Read the left pocket's isolation enable, which drives these clamps with no inverter
+  always @(enable) begin
+    if (group == GROUP_BIST) begin
+      isolation[POCKET_LEFT] = enable;
     end
   end
 
@@ -668,9 +700,9 @@ module power_isolation_tb;
     if (scan_gates_found != SCAN_GATES_EXPECTED) begin
       fail($sformatf("%0d always-on chain end gates found, expected %0d", scan_gates_found, SCAN_GATES_EXPECTED));
     end
-    if (clock_gates_found != 1 || enables_found != POCKETS) begin
+    if (clock_gates_found != 1 || enables_found + (left_enable_pins != 0) != POCKETS) begin
       fail($sformatf("found %0d table clock gates and %0d isolation enables, expected 1 and %0d",
-                     clock_gates_found, enables_found, POCKETS));
+                     clock_gates_found, enables_found + (left_enable_pins != 0), POCKETS));
     end
   endtask
 
@@ -732,6 +764,41 @@ module power_isolation_tb;
     end
   endtask
 
+  // Drive every chain end into its gate at 1 with the table on and traffic through it
+  task automatic drive_chain_ends(input string what);
+    logic [63:0] first;
+    logic [63:0] second;
+    logic [63:0] third;
+    note($sformatf("%s: load, then every chain end driven at 1 with the table on", what));
+    send_load(first, second, third);
+    wait_drain("load before the chain ends");
+    chain_end_drive = DRIVE_ONES;
+    for (int beat = 0; beat < 8; beat++) begin
+      send_lookup(first, second, third);
+    end
+    while (ingress_queue.size() != 0 || egress_expected.size() != 0) begin
+      @(negedge core_clk);
+      if (!(pwr_req && pwr_ack)) begin
+        fail($sformatf("%s: the table went off", what));
+      end
+      if (scan_out != '0) begin
+        fail($sformatf("%s: scan_out is %h with scan_mode 0 and the table on", what, scan_out));
+      end
+      chain_end_checks++;
+      #(period_ns / 8.0);
+      if (clamp_errors != 0) begin
+        fail($sformatf("%s: %0d chain end gates off 0, first %s", what, clamp_errors, first_clamp_error));
+      end
+    end
+    wait_drain(what);
+    chain_end_drive = DRIVE_NONE;
+    note($sformatf("%s: scan_out 0 and every chain end gate at 0 over %0d lookups", what, 8));
+    send_bypass();
+    wait_drain("bypass after the chain ends");
+    wait_supply(1'b0, "power-down after the chain ends");
+    cycles(4);
+  endtask
+
   // Tests
 
   task automatic test_sequence();
@@ -746,6 +813,7 @@ module power_isolation_tb;
     drive_clamps(DRIVE_ZEROS, "clamp inputs at 0");
     drive = DRIVE_NONE;
     note("clamp inputs released");
+    drive_chain_ends("chain ends at 1");
     power_cycle(2);
   endtask
 
