@@ -1,11 +1,4 @@
 // BIST fail flags against the TAP's synchronized done
-//
-// The TAP captures the fail flags only while its synchronized copy of BIST done is 1, so the
-// flags may change only on core_clk edges at which that copy is 0. The check compares the flags
-// that each edge leaves with those of the edge before, and reads the copy as the earlier edge saw
-// it. It arms at the first edge with core_rst_n at 1, because before that reset the flags and the
-// synchronizer hold power-on values. scripts/bist_flags_check builds the testbench with this file,
-// whose bind places the check in the RTL, and runs every bench run.
 module bist_flags_check (
   input logic        clk,
   input logic        core_rst_n,
@@ -18,7 +11,9 @@ module bist_flags_check (
   logic        done_before;
   int unsigned changes = 0;
 
-  // Sample in the active region of the edge, before the edge's own updates land
+  // Compare the flags that each edge leaves with those of the edge before, and read done as that
+  // edge saw it. The check arms at the first edge with core_rst_n at 1, because until then the
+  // flags and the synchronizer hold power-on values.
   always @(posedge clk) begin
     if (armed && fail !== fail_before) begin
       changes = changes + 1;
