@@ -284,7 +284,7 @@ module inlist_filter_tb;
   // BIST results as the test data register shows them
   logic [11:0] flags_after_run = '0;
 
-  // A BIST start placed in the stream: the run comes before the next data beat or header
+  // A BIST start taken by the block, whose run comes before the next data beat or header
   logic        start_pending = 1'b0;
   logic        start_timed = 1'b0;
   int unsigned start_cycle = 0;
@@ -2146,9 +2146,87 @@ module inlist_filter_tb;
     bist_run("before a core reset", '0, 1'b1, 1'b1);
     close_window();
     reset_after_passing_run();
+    start_after_reset();
+    second_start_during_run();
   endtask
 
-  // Capture back to back across core_rst_n: done falls, then rises once every flag is set
+  // Raise the start bit again during a run: one more run follows, and done stays 0 until it has ended
+  task automatic second_start_during_run();
+    logic [15:0] value;
+    int unsigned first_cycle;
+    int unsigned polls;
+    send_load(CASE_RANDOM_C);
+    wait_drain("list before a second start during a run");
+    note("BIST start, and a second start during its run");
+    start_update();
+    first_cycle = cycle_count;
+    tap_idle(4);
+    tap_read(value, 1'b0);
+    if (value[0] !== 1'b0) begin
+      fail("BIST done did not fall for the first start");
+    end
+    tap_read(value, 1'b1);
+    note($sformatf("second start %0d cycles after the first", cycle_count - first_cycle));
+    if (cycle_count - first_cycle > BIST_RUN_CYCLES) begin
+      fail("testbench: the second start came after the first run could have ended");
+    end
+    polls = 0;
+    while (value[0] !== 1'b1) begin
+      tap_read(value, 1'b1);
+      polls++;
+      if (polls > 300) begin
+        fail("BIST done never rose after two starts");
+      end
+    end
+    if (cycle_count - first_cycle < 2 * BIST_RUN_CYCLES) begin
+      fail($sformatf("BIST done read 1 %0d cycles after the first of two starts, before the second run could end",
+                     cycle_count - first_cycle));
+    end
+    flags_after_run = '0;
+    expect_capture("BIST after two starts", value, capture_value(1'b1, '0, 1'b1, 1'b1), 16'hBFFF);
+    note($sformatf("BIST done read 1 %0d cycles after the first of two starts, flags 0", cycle_count - first_cycle));
+    tap_read(value, 1'b0);
+    close_window();
+    traffic(40, "unfiltered after two runs");
+  endtask
+
+  // Start a run right after core_rst_n, before done has risen from the reset: done must stay 0 until the
+  // run has ended, which is at least a run's length after the start
+  task automatic start_after_reset();
+    logic [15:0] value;
+    logic        tdo;
+    int unsigned fire_cycle;
+    int unsigned polls;
+    wait_table_off("before a start right after core_rst_n");
+    set_supply_delays(300, 400, 5, 50);
+    arm_start();
+    core_reset(8);
+    tap_step(1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, tdo);
+    fire_cycle = cycle_count;
+    note("BIST start right after core_rst_n");
+    tap_idle(1);
+    value = '0;
+    polls = 0;
+    while (value[0] !== 1'b1) begin
+      tap_read(value, 1'b1);
+      polls++;
+      if (polls > 150) begin
+        fail("BIST done never rose after a start right after core_rst_n");
+      end
+    end
+    if (cycle_count - fire_cycle < BIST_RUN_CYCLES) begin
+      fail($sformatf("BIST done read 1 %0d cycles after a start taken right after core_rst_n, before its run could end",
+                     cycle_count - fire_cycle));
+    end
+    flags_after_run = '0;
+    expect_capture("BIST start right after core_rst_n", value, capture_value(1'b1, '0, 1'b0, 1'b1), 16'hBFFF);
+    note($sformatf("BIST done read 1 %0d cycles after the start, flags 0", cycle_count - fire_cycle));
+    tap_read(value, 1'b0);
+    wait_table_off("BIST after a start right after core_rst_n");
+    set_supply_delays(5, 50, 5, 50);
+  endtask
+
+  // Capture back to back across core_rst_n, where done must fall and then rise with every flag set
   task automatic reset_after_passing_run();
     logic [60:0] done_reads;
     logic [15:0] value;
@@ -2170,7 +2248,7 @@ module inlist_filter_tb;
     join
     tap_idle(1);
 
-    // Read done as captured in each tck cycle; the first read shows the stage before any capture
+    // Read done as captured in each tck cycle. The first read shows the stage before any capture.
     first_low = -1;
     first_high = -1;
     for (int k = 1; k <= 60; k++) begin
@@ -2227,7 +2305,7 @@ module inlist_filter_tb;
     expect_full_rate("empty_list");
   endtask
 
-  // BIST starts in the stream: a start takes its place at the edge where the block sees it
+  // BIST starts in the stream
 
   task automatic wait_ingress(input int unsigned count, input string what);
     int unsigned start;
@@ -2240,7 +2318,7 @@ module inlist_filter_tb;
     end
   endtask
 
-  // Raise the start bit; the block takes it on the third core_clk edge after the update
+  // Raise the start bit, which the block takes on the third core_clk edge after the update
   task automatic place_start(input string what);
     start_update();
     start_cycle = cycle_count;
