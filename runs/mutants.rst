@@ -7,8 +7,11 @@ design's own bench (``tb/inlist_filter_tb.sv``) counts at a release. The
 power and isolation bench (``tests/power_isolation/``) is an extra bench
 that watches kit cells inside the block through bound probes. The figures
 below are from ``signoff run signoff/inlist_filter.toml --only
-lock,design,bench,mutants,coverage``, in which the control draw also
-replaced one mutant that its proof showed to change no output.
+lock,design,bench,mutants,coverage`` up to ``91a7ef6`` and from ``--only
+design,bench,coverage,mutants`` from ``ab386ba`` on. In each, the control
+draw also replaced one mutant that its proof showed to change no output.
+The draw follows the text of the RTL, so a mutant's number names a
+different change after the RTL has changed.
 
 .. list-table::
    :header-rows: 1
@@ -29,6 +32,70 @@ replaced one mutant that its proof showed to change no output.
      - 19 of 20
      - 29 of 30
      - 19 of 20
+   * - ``ab386ba`` (RTL of ``ebd4feb``)
+     - 26 of 30
+     - 17 of 20
+     - 28 of 30
+     - 17 of 20
+
+Survivors at ``ab386ba``
+------------------------
+
+The RTL of ``ebd4feb`` places a BIST start in the stream, gates the chain
+ends 0 to 17 with ``scan_mode`` and posts the fail flags only while the
+test-data register holds done at 0. Its draw keeps mutants 6 and 92 of the
+earlier draw (same text, same verdict, see below). The three new survivors
+lie in the signal that holds a result back while a start waits
+(``start_waiting``, ``rtl/bist_control.sv:116``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 20 38
+
+   * - mutant
+     - change
+     - verdict
+     - reason
+   * - 20
+     - ``!result_new`` stuck at 0 in ``start_waiting``: a result that
+       waits is no longer held while a run is in progress.
+     - survives both benches
+     - Only a result that still waits when a run begins can be posted
+       during that run: the reset's result, or the result of a run that
+       ended while another start waited. No run of ``ab386ba`` takes a
+       start in either state.
+   * - 99, 108
+     - ``bist_start`` stuck at 1 in ``request && !bist_start``, and that
+       term stuck at 0: a waiting start no longer holds the result back.
+     - survive both benches
+     - The same two states, with the result posted while the start waits
+       for the table path or the power-up instead of during the run.
+   * - 23, 25
+     - Isolation enable of clamp 24 of ``u_iso_ingress`` stuck inactive,
+       and ``scan_mode`` inverted at the gate of chain end 14
+       (``u_iso_scan``).
+     - survive the design's bench, caught by the power and isolation
+       bench (``clamps``)
+     - The design's bench cannot force a clamp input. The extra bench reads
+       the clamp at its off value with the table off, and the gate of chain
+       end 14 at 1 with the table on (``scan_out`` ``004000``).
+
+The bench of ``7829493`` adds two cases to the ``bist`` run that take a
+start in these states: a start right after ``core_rst_n``, and a second
+start during a run. Both fail on the RTL of ``ebd4feb`` itself, which posts
+the waiting result on the edge where the later run starts, because
+``start_waiting`` is 0 on that one edge (``request`` and ``bist_start`` both
+1, ``running`` still 0). With that term held while ``request`` is 1, in a
+scratch copy of the RTL, every run passes and the check draws anew:
+``!result_new`` stuck at 0 (mutant 16 of that draw) is caught by
+``test=bist``, and the design's bench catches 27 of 30 and 18 of 20
+(both benches 29 of 30 and 18 of 20). Its survivors are 6 and 92, and 109,
+``head_blocked`` stuck at 0 in ``config_valid`` of ``rtl/ingress.sv:166``,
+which was not studied. The checks cannot run on ``7829493`` and ``ebd4feb``
+while the ``bist`` run fails.
+
+Survivors at ``91a7ef6``
+------------------------
 
 The design's bench now times two fixed power sequences at the ports, as the
 interface specification gives them (Power handshake, Memory BIST).
