@@ -555,9 +555,9 @@ starts one more run after it, and done stays 0 until that run ends. Selecting
 the register alone starts nothing, and a start bit left at 1 across a reset
 starts nothing.
 
-The core takes a start on the ``core_clk`` edge at which the start bit's rise
-leaves its two-register synchronizer after the Update-DR, and the start takes
-its place in the stream at that edge. Every beat transferred at the ingress at
+The core takes a start on the ``core_clk`` edge after the one at which the
+start bit's rise leaves its two-register synchronizer, and the start takes its
+place in the stream at that edge. Every beat transferred at the ingress at
 or before that edge is carried out before the run, and a configuration packet
 whose header was transferred by then goes before the run as a whole, its
 later beats included. Every data beat or packet transferred after that edge
