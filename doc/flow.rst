@@ -11,14 +11,18 @@ Test
 ----
 
 ``make test`` runs what CI runs on every landing. It runs the reference
-model's tests, ``signoff run signoff/inlist_filter.toml --only
-lock,design,bench,mutants``, the held-data assertion on every bench run
-(``scripts/held_data_check``), and the flow through global placement
+model's tests, the check of the UPF's isolation strategies
+(``scripts/upf_isolation_check``), ``signoff run signoff/inlist_filter.toml
+--only lock,design,bench,mutants``, the held-data assertion and the BIST
+fail-flag assertion on every bench run (``scripts/held_data_check``,
+``scripts/bist_flags_check``), and the flow through global placement
 (synthesis, floorplan with the scan flop swap, power grid, global placement
 with the chain stitch, here by wire length alone). The flow's checks fail on
 an unconstrained endpoint, a constraint that matches nothing, an illegal
 macro or an unconnected supply. Then ``signoff run --early``, the floorplan
-check and the scan chain check read the placed database. The steps run side
+check, the scan chain check and the scan output check
+(``scripts/scan_quiet``, ``scan_out`` at 0 with ``scan_mode`` at 0 through
+a load and table traffic) read the placed database. The steps run side
 by side as make jobs (``TEST_JOBS``, 4), so their lines interleave, and each
 flow stage keeps its whole log in ``build/flow/logs/``. ``.ci/run`` installs
 what it needs, starts from an empty ``build/`` and calls ``make test``.

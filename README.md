@@ -78,9 +78,10 @@ every weakness found in them, is listed in
 ## Running it
 
 `make test` runs what CI runs on every landing: the reference model's tests,
-`signoff run --only lock,design,bench,mutants`, the held-data assertion, the
-flow through global placement with its checks, `signoff run --early` on the
-placed database and the floorplan and chain checks. `.ci/run` starts from an
+the UPF isolation check, `signoff run --only lock,design,bench,mutants`, the
+held-data and BIST fail-flag assertions, the flow through global placement
+with its checks, `signoff run --early` on the placed database and the
+floorplan, chain and scan output checks. `.ci/run` starts from an
 empty `build/` and calls it. It passed in a clean clone with an empty
 HOME in 638 s at `ae5f7c9` and in 789 s at `80f2913`, beside a sign-off run.
 
