@@ -113,7 +113,7 @@ module bist_control (
 
   assign result_new = run_lost || run_end;
   assign result_next = run_lost ? '1 : table_fail;
-  assign start_waiting = (request && !bist_start) || (running && !result_new);
+  assign start_waiting = request || (running && !result_new);
   assign post = (result_new || result_waiting) && !start_waiting && !start_edge && post_allowed;
 
   always_ff @(posedge clk) begin
