@@ -15,7 +15,7 @@ set hold_margin 8
 set original_cells [instance_names $block]
 
 # Start from the routed design's extracted timing
-read_spef $build_dir/5_3_detail_route.spef
+read_extraction $build_dir/5_3_detail_route.spef
 report_stage eco_start
 # Hold guard band on the registers that capture from inputs (see backend.tcl)
 guard_input_hold $block 15

@@ -11,7 +11,15 @@ proc finish_routed_stage {block stage} {
   write_stage_db $build_dir/$stage.odb
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $build_dir/$stage.spef
-  read_spef $build_dir/$stage.spef
+  read_extraction $build_dir/$stage.spef
   report_parasitic_annotation
   report_stage [regsub {^\d+_\d+_} $stage ""]
+}
+
+# Read an extraction into each scene. Read once, it is shared by both scenes with its reduced
+# nets, so that one corner is timed on reductions made with the other corner's pin loads.
+proc read_extraction {spef} {
+  foreach scene {slow fast} {
+    read_spef -corner $scene $spef
+  }
 }
