@@ -37,6 +37,46 @@ different change after the RTL has changed.
      - 17 of 20
      - 28 of 30
      - 17 of 20
+   * - ``b73901b``
+     - 27 of 30
+     - 18 of 20
+     - 29 of 30
+     - 18 of 20
+
+Survivors at ``b73901b``
+------------------------
+
+``b73901b`` holds a waiting result on the edge where the next run starts
+(``start_waiting`` is ``request || (running && !result_new)``). Run
+``mut_fix`` (``--only design,bench,coverage,mutants -j 3``): the design's
+bench catches 27 of 30 and 18 of 20, both benches 29 of 30 and 18 of 20,
+and the control draw replaced one mutant that its proof showed to change no
+output. Coverage by the design's bench is 99.3% of lines and 98.4% of
+branches. The survivors are 6 and 92 (see below), 23 and 25 by the
+design's bench alone (caught by ``clamps`` as at ``ab386ba``), and 109.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 20 38
+
+   * - mutant
+     - change
+     - verdict
+     - reason
+   * - 109
+     - ``head_blocked`` stuck at 0 in ``config_valid``
+       (``rtl/ingress.sv:166``): a configuration beat behind a waiting
+       start is offered to the decoder.
+     - survives both benches, changes no port (by reasoning, not proved)
+     - A beat behind the start can reach the head of the ingress only
+       when every beat ahead of it has left and no configuration packet
+       ahead is still open, which is exactly when ``start_due`` is 1. The
+       decoder takes such a beat only in ``IDLE``, where it tests
+       ``start_due`` first and goes to ``BIST_DRAIN``, or in
+       ``LOAD_STREAM`` and ``DISCARD``, which take only the beats of a
+       packet that started ahead of the start. So the term is redundant
+       while the decoder behaves as specified, and no input can show its
+       loss. It stays as a guard of the decoder's order of tests.
 
 Survivors at ``ab386ba``
 ------------------------
