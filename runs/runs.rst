@@ -311,6 +311,17 @@ ones with the scan enable free for hold).
        ECO route of 66 nets 605/40/18/0
      - no router marker; SIGNOFF FAIL: 28 checks pass, clocks fails on port skew (55.9 to 60.7 ps at three left-pocket registers); IR 2.18%, 2.06%, 2.30%
      - 13,780 cells and taps (53.8% of the L with the macros)
+   * - t25, t26
+     - ``712c41b`` rebuilt from synthesis at 8 threads; t26's clock tree
+       stage with ``feed_pocket_leaves``, at 4 threads
+     - clock tree, trials; port skew 32.8, 32.6 and 33.6 ps at SS, TT and
+       FF on placement parasitics (the rebuild: 58.1, 63.0, 64.7)
+     - -1.1 after the tree (the rebuild: +0.5)
+     - -0.002
+     - -0.2 at FF, +11.0 at SS (the rebuild: -54.4 at FF, ``pwr_ack``)
+     -
+     -
+     -
 
 Records: :doc:`r01_first_synthesis`, :doc:`r02_first_global_placement`,
 :doc:`r03_placed_timing`, :doc:`r04_fanout_fixes`, :doc:`r05_placement_repair`,
@@ -320,7 +331,7 @@ Records: :doc:`r01_first_synthesis`, :doc:`r02_first_global_placement`,
 :doc:`r17_spread_fill` (with the trials t17 to t21), :doc:`r18_region_placement`
 (with the trial t22 and r18_whole), :doc:`r19_signoff_fixes` (with the trial t23 and
 r19_whole), :doc:`r20_slew_ir`, :doc:`r22_eco_slew_bumps` (with r21, r23 and the trial t24), :doc:`r24_eco_route_rounds`
-(with r24_whole, r25 and r25_whole), :doc:`r26_closure` (with r26_whole).
+(with r24_whole, r25 and r25_whole), :doc:`r26_closure` (with r26_whole), :doc:`t25_left_pocket_clock` (with t26).
 
 :doc:`history` keeps the course of the runs from the RTL freeze to r25 as
 the README told it, with the table of targets as it stood at r25.

@@ -294,6 +294,174 @@ proc advance_late_port_clocks {block late reach} {
   puts "late port registers moved to an earlier leaf: $moved"
 }
 
+# Feed the leaves of a pocket from the clock's trunk where it passes the pocket
+#
+# The move into the domains takes the always-on tree's branch buffers above the left pocket down to
+# the bottom strip, and the pocket's leaves then hang on up to 140 um of wire from x = 93 um: they
+# ran 52 to 65 ps after the mean, over the port skew limit of 50 ps, with no earlier leaf nearby.
+# The trunk from the clock port passes through the pocket some 250 ps before the mean, so each leaf
+# buffer in the pocket is fed from the last trunk net within $reach um of it, through a chain of the
+# tree's buffers as long as brings the pocket's registers nearest the mean at both corners. A chain
+# of cells scales with the tree from corner to corner, where a long wire from an earlier branch
+# would leave the pocket late at FF.
+proc feed_pocket_leaves {block pocket_name master reach} {
+  set box ""
+  foreach pocket [[odb::dbStringProperty_find $block pockets] getValue] {
+    if {[lindex $pocket 0] eq $pocket_name} {
+      set box [lrange $pocket 1 4]
+    }
+  }
+  if {$box eq ""} {
+    error "feed_pocket_leaves: the floorplan has no $pocket_name pocket"
+  }
+  lassign $box x1 y1 x2 y2
+
+  # Leaf buffers of the always-on tree in the pocket, and their registers
+  set leaves {}
+  set registers [dict create]
+  foreach net [$block getNets] {
+    if {![regexp {^clknet_leaf_\d+_core_clk_regs$} [$net getName]] || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set inst [[$net getFirstOutput] getInst]
+    if {![inside_point {*}[center_of $inst] [list $box]]} {
+      continue
+    }
+    lappend leaves $inst
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        dict set registers [[$iterm getInst] getName] 1
+      }
+    }
+  }
+  if {![llength $leaves]} {
+    error "feed_pocket_leaves: no leaf of core_clk_regs in the $pocket_name pocket"
+  }
+
+  # Walk up from a leaf towards the port to the first net that is driven within reach of the pocket
+  set leaf_input [[lindex $leaves 0] findITerm A]
+  set tap ""
+  set net [$leaf_input getNet]
+  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    set driver [[$net getFirstOutput] getInst]
+    lassign [center_of $driver] x y
+    if {max($x1 - $x, 0, $x - $x2) + max($y1 - $y, 0, $y - $y2) <= $reach} {
+      set tap $net
+      break
+    }
+    if {[$driver findITerm A] eq "NULL"} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  if {$tap eq "" || $tap eq [$leaf_input getNet]} {
+    puts "$pocket_name pocket: no earlier trunk net within $reach um, its [llength $leaves] leaves stay"
+    return
+  }
+  set tap_driver [$tap getFirstOutput]
+  set tap_pin [get_pins [[$tap_driver getInst] getName]/[[$tap_driver getMTerm] getName]]
+
+  # First chain length from the tree's delay per buffer at the slow corner (about 17 ps)
+  set leaf_pin [get_pins [[lindex $leaves 0] getName]/A]
+  lassign [pocket_clock_timing $registers $leaf_pin] offsets leaf_arrivals
+  set tap_arrivals [lindex [pocket_clock_timing {} $tap_pin] 1]
+  set count [expr {max(1, round(([dict get $leaf_arrivals slow] - [dict get $tap_arrivals slow] - [dict get $offsets slow]) / 17.0))}]
+  puts [format "%s pocket: %d leaves, %d registers at %+.1f ps (slow) and %+.1f ps (fast) from the mean, tap %s" $pocket_name \
+    [llength $leaves] [dict size $registers] [dict get $offsets slow] [dict get $offsets fast] [$tap getName]]
+
+  # Try chain lengths, each next one from the delay per buffer that the last one measured, and keep the best
+  set best ""
+  for {set round 0} {$round < 3} {incr round} {
+    set end [chain_pocket_leaves $block $tap $leaves $master $count]
+    set built $count
+    estimate_parasitics -placement
+    set end_pin [get_pins [[[$end getFirstOutput] getInst] getName]/Y]
+    lassign [pocket_clock_timing $registers $end_pin] offsets end_arrivals
+    set worst [expr {max(abs([dict get $offsets slow]), abs([dict get $offsets fast]))}]
+    puts [format "%s pocket: chain of %d, registers at %+.1f ps (slow) and %+.1f ps (fast) from the mean" $pocket_name \
+      $count [dict get $offsets slow] [dict get $offsets fast]]
+    if {$best eq "" || $worst < [lindex $best 0]} {
+      set best [list $worst $count]
+    }
+    set next $count
+    set next_worst $worst
+    for {set change [expr {1 - $count}]} {$change <= 10} {incr change} {
+      set estimate 0.0
+      foreach corner {slow fast} {
+        set step [expr {([dict get $end_arrivals $corner] - [dict get $tap_arrivals $corner]) / $count}]
+        set estimate [expr {max($estimate, abs([dict get $offsets $corner] + $change * $step))}]
+      }
+      if {$estimate < $next_worst} {
+        set next [expr {$count + $change}]
+        set next_worst $estimate
+      }
+    }
+    if {$next == $count} {
+      break
+    }
+    set count $next
+  }
+  if {[lindex $best 1] != $built} {
+    chain_pocket_leaves $block $tap $leaves $master [lindex $best 1]
+    estimate_parasitics -placement
+  }
+  puts "$pocket_name pocket: [llength $leaves] leaves fed from [$tap getName] through [lindex $best 1] buffers"
+}
+
+# Mean offset of some registers' clock arrival from the mean of core_clk, and the clock's
+# arrival at a pin, each a dict by corner in ps
+proc pocket_clock_timing {registers pin} {
+  lassign [::clock_arrival::measure core_clk] name arrivals means
+  set sums [dict create]
+  set count 0
+  dict for {clock_pin corners} $arrivals {
+    set iterm [sta::sta_to_db_pin $clock_pin]
+    if {$iterm eq "NULL" || ![dict exists $registers [[$iterm getInst] getName]]} {
+      continue
+    }
+    incr count
+    dict for {corner time} $corners {
+      dict set sums $corner [expr {([dict exists $sums $corner] ? [dict get $sums $corner] : 0.0) + $time - [dict get $means $corner]}]
+    }
+  }
+  set offsets [dict map {corner sum} $sums {expr {$sum / $count * 1e12}}]
+  set arrivals [dict get [::clock_arrival::at_vertex [lindex [[lindex $pin 0] vertices] 0] rise] core_clk]
+  return [list $offsets [dict map {corner time} $arrivals {expr {$time * 1e12}}]]
+}
+
+# Feed leaf buffers from a net through a chain of buffers beside the net's driver, in place of an
+# earlier chain; returns the net that feeds the leaves
+proc chain_pocket_leaves {block tap leaves master count} {
+  foreach leaf $leaves {
+    [$leaf findITerm A] disconnect
+  }
+  foreach inst [$block getInsts] {
+    if {[string match pocket_clock_buffer_* [$inst getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  foreach net [$block getNets] {
+    if {[regexp {^pocket_clock_\d+$} [$net getName]]} {
+      odb::dbNet_destroy $net
+    }
+  }
+  set location [[[$tap getFirstOutput] getInst] getLocation]
+  set net $tap
+  for {set i 0} {$i < $count} {incr i} {
+    set buffer [odb::dbInst_create $block $master pocket_clock_buffer_$i]
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block pocket_clock_$i]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+  }
+  foreach leaf $leaves {
+    [$leaf findITerm A] connect $net
+  }
+  return $net
+}
+
 # Move registers that sit far from their leaf clock buffer to the nearest leaf of the same tree
 #
 # On r13 two registers were clocked from leaves 70 and 100 um away (bank 2's data_pin[43] from a

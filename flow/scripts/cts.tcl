@@ -255,6 +255,10 @@ move_into_domains $block
 legalize $block 5_1_cts
 estimate_parasitics -placement
 
+# Feed the left pocket's leaves from the clock's trunk (backend.tcl). The chain's buffers stand
+# beside the trunk's buffer until the legalization after the repairs.
+feed_pocket_leaves $block left [[ord::get_db] findMaster $clock_buffer] 10
+
 # Report the SRAMs' clock arrival against their registers at both corners
 set file [open $build_dir/reports/cts_memory_clocks.txt w]
 puts $file [format "%-58s %-34s %9s %9s %9s %9s" SRAM tap late_sram late_regs early_sram early_regs]
