@@ -1,7 +1,7 @@
 # Detailed route
 
 source [file join [file dirname [info script]] stage.tcl]
-open_stage $build_dir/5_2_global_route.odb -sources {backend routed_end} -clock_tree_built -constraints implementation
+open_stage $build_dir/5_2_global_route.odb -sources {backend routed_end} -clock_tree_built
 
 # Route on the global route's layers. In r10, from a global route with 1,252 overflow, each
 # round took 40 to 50 minutes at 8 threads; from r12 on the global route has none, so the rounds

@@ -1,7 +1,7 @@
 # Timing ECO on the routed design, first part: repair. The second part (eco_route.tcl) routes it.
 
 source [file join [file dirname [info script]] stage.tcl]
-open_stage $build_dir/5_3_detail_route.odb -sources {backend routed_end swaps} -clock_tree_built -constraints implementation \
+open_stage $build_dir/5_3_detail_route.odb -sources {backend routed_end swaps} -clock_tree_built \
   -dont_use -routing_layers {-signal M2-M7 -clock M6-M7}
 
 # Hold target of the swaps and of the cell-adding repair. A top's flat timing reads hold inside a
@@ -14,8 +14,8 @@ set hold_margin 8
 
 set original_cells [instance_names $block]
 
-# Start from the routed design's extracted timing
-read_extraction $build_dir/5_3_detail_route.spef
+# Start from the routed design's extracted timing, with the constraints read on it (routed_end.tcl)
+read_constraints_on_extraction $build_dir/5_3_detail_route.spef
 report_stage eco_start
 # Hold guard band on the registers that capture from inputs (see backend.tcl)
 guard_input_hold $block 15

@@ -1,7 +1,7 @@
 # Timing ECO on the routed design, second part: route the repaired design (eco.tcl) and finish it
 
 source [file join [file dirname [info script]] stage.tcl]
-open_stage $build_dir/5_4_1_eco_repair.odb -sources {backend routed_end swaps} -clock_tree_built -constraints implementation \
+open_stage $build_dir/5_4_1_eco_repair.odb -sources {backend routed_end swaps} -clock_tree_built \
   -routing_layers {-signal M2-M7 -clock M6-M7}
 
 # Pins that an earlier attempt found without an access point (DRT-1231, listed by the stage's

@@ -1,7 +1,14 @@
 # Global route
 
 source [file join [file dirname [info script]] stage.tcl]
-open_stage $build_dir/5_2_1_first_route.odb -sources {backend} -clock_tree_built -constraints implementation -dont_use
+open_stage $build_dir/5_2_1_first_route.odb -sources {backend} -clock_tree_built -dont_use
+
+# Read the constraints on the first route's parasitics, so that the port budgets count from the
+# register nearest the mean as sign-off finds it: read with none, they counted from a register
+# 20 to 24 ps after the mean
+source $platform_dir/setRC.tcl
+estimate_parasitics -global_routing
+read_implementation_constraints
 
 # Hold margin for what the detailed route and sign-off's extraction take away: r18 met hold at
 # this stage with 10 ps (+2.9 ps at FF after the second route) and sign-off read -8.5 ps at FF on

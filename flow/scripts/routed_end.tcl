@@ -11,9 +11,20 @@ proc finish_routed_stage {block stage} {
   write_stage_db $build_dir/$stage.odb
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $build_dir/$stage.spef
-  read_extraction $build_dir/$stage.spef
+  read_constraints_on_extraction $build_dir/$stage.spef
   report_parasitic_annotation
   report_stage [regsub {^\d+_\d+_} $stage ""]
+}
+
+# Read the implementation constraints on an extraction, as sign-off does, so that the port budgets
+# count from the register nearest the mean on the extracted clock tree: read with no parasitics,
+# they counted from a register 20 to 24 ps after it. The extraction is read into each scene again
+# after them, since a load that the constraints set after it is timed wrongly until then.
+proc read_constraints_on_extraction {spef} {
+  read_spef $spef
+  uplevel #0 read_implementation_constraints
+  uplevel #0 [list source $::platform_dir/setRC.tcl]
+  read_extraction $spef
 }
 
 # Read an extraction into each scene. Read once, it is shared by both scenes with its reduced
