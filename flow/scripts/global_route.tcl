@@ -5,7 +5,7 @@ open_stage $build_dir/5_2_1_first_route.odb -sources {backend} -clock_tree_built
 
 # Read the constraints on the first route's parasitics, so that the port budgets count from the
 # register nearest the mean as sign-off finds it: read with none, they counted from a register
-# 20 to 24 ps after the mean
+# 20 to 25 ps after the mean
 source $platform_dir/setRC.tcl
 estimate_parasitics -global_routing
 read_implementation_constraints

@@ -17,14 +17,13 @@ proc finish_routed_stage {block stage} {
 }
 
 # Read the implementation constraints on an extraction, as sign-off does, so that the port budgets
-# count from the register nearest the mean on the extracted clock tree: read with no parasitics,
-# they counted from a register 20 to 24 ps after it. The extraction is read into each scene again
-# after them, since a load that the constraints set after it is timed wrongly until then.
+# count from the register nearest the mean on the extracted clock tree: read before it, they counted
+# from a register 20 to 25 ps after the mean. The SDC sets its loads before it first times anything,
+# since a load set once an extraction has been timed is timed wrongly until it is read again.
 proc read_constraints_on_extraction {spef} {
-  read_spef $spef
+  read_extraction $spef
   uplevel #0 read_implementation_constraints
   uplevel #0 [list source $::platform_dir/setRC.tcl]
-  read_extraction $spef
 }
 
 # Read an extraction into each scene. Read once, it is shared by both scenes with its reduced
