@@ -100,6 +100,11 @@ r26's final database).
 - t26: the clock tree stage of this branch from the rebuild's detailed
   placement, at 4 threads (1,082 s, 2.4 GB). It chose the same 14 buffers
   from the same trunk net (``net6346``).
+- The flow at ``061938a``, which carries the fix and a BIST change of the
+  RTL, rebuilt from synthesis at 8 threads: its clock tree stage chose 14
+  buffers from ``net6347`` (the pocket at +57.2 and +64.3 ps before,
+  +7.8 and -6.9 ps after), and ended at setup -2.0 ps, hold -7.6 ps at FF
+  and +11.7 ps at SS.
 
 .. list-table:: Port skew of ``core_clk`` and the left pocket's port registers (ps from the mean)
    :header-rows: 1
@@ -132,9 +137,16 @@ r26's final database).
      - +14.1 / +3.8 / -3.1
      - +7.6 / -2.2 / -9.2
      - +8.6 / -0.1 / -6.3
+   * - rebuild of ``061938a``, clock tree stage
+     - SS / TT / FF
+     - 30.3 / 30.2 / 31.2
+     - +14.0 / +4.7 / -1.8
+     - +14.0 / +4.7 / -1.8
+     - +9.2 / +0.2 / -6.4
+     - +14.0 / +4.8 / -1.7
 
-After the fix the port skew is set by five registers of reorder lane 0 in
-the lower left corner of the table (``done0``, ``done1``, ``hit``,
+After the fix the port skew is set by registers of reorder lane 0 in the
+lower left corner of the table (``done0``, ``done1``, ``hit``,
 ``row_valid``), 30 to 34 ps after the mean on the gated tree, which leaves
 16 ps to the limit. The stage's end in t26 against the rebuild's:
 
