@@ -42,6 +42,16 @@ repairs' results follow the thread count. The detailed route and the ECO's
 route peak at about 37 GB. ``global-route`` runs the first route, then the
 repair and the second route.
 
+The tree builder hangs the leaves of the left pocket on a long wire from
+the bottom strip, so the clock tree stage feeds them from the clock's trunk,
+which passes through the pocket, through a chain of the tree's buffers as
+long as brings the pocket's port registers nearest the mean clock arrival at
+the slow and the fast corner (``feed_pocket_leaves``). From the global route
+on, each stage reads the constraints after the parasitics, and a routed
+stage reads its extraction into the scene of each corner, as sign-off does.
+The port budgets then count from the register nearest the mean clock
+arrival, and the fast corner is timed on its own reductions.
+
 ``make eco`` swaps threshold flavours on the paths under a 10 ps setup
 margin, and on the hold paths of both corners under 8 ps (``eco.tcl``), and
 keeps the routed wires, since the flavours share their layout. With
