@@ -9,25 +9,17 @@ Mutants
 -------
 
 Sign-off's mutant check draws 30 mutants from the whole design and 20 from
-its control logic. On the RTL of ``ebd4feb`` with the benches of
-``ab386ba``, the design's bench, which is what binds at a release, catches
-26 of 30 and 17 of 20. With the power and isolation bench
-(``tests/power_isolation/``, an ``[[extra_bench]]``) it catches 28 of 30 and
-17 of 20. Mutants 6 and 92 survive both benches and change no port. Mutants
-20, 99 and 108 survive both benches: they post a waiting BIST result early,
-and no run of ``ab386ba`` takes a start while a result waits. Mutants 23
+its control logic. On ``b73901b`` the design's bench, which is what binds at
+a release, catches 27 of 30 and 18 of 20. With the power and isolation bench
+(``tests/power_isolation/``, an ``[[extra_bench]]``) it catches 29 of 30 and
+18 of 20. Mutants 6 and 92 survive both benches and change no port. Mutant
+109 (``head_blocked`` stuck at 0 in ``config_valid``) survives both benches
+and, by reasoning that no proof has checked, changes no port. Mutants 23
 and 25 survive the design's bench only, since it cannot force a clamp
 input. Each survivor, its change and the reasoning or the run behind it are
 in ``runs/mutants.rst``. The runs that compare a survivor's ports with the
 unchanged design's over 11,294 cycles covered loads, power cycles and BIST
 but no lookups.
-
-The ``bist`` run of ``7829493`` takes starts in those states and fails on
-``ebd4feb`` (see `BIST starts and results`_). Sign-off's coverage and mutant
-checks need every run to pass, so they cannot run on that bench until the
-RTL posts no result on the edge where a run starts. On a scratch copy of the
-RTL with that edge held, coverage was 99.3% of lines and 98.4% of branches
-and the design's bench caught 27 of 30 and 18 of 20.
 
 Power and isolation bench
 -------------------------
@@ -131,24 +123,11 @@ The assertion that the fail flags change only on ``core_clk`` edges where
 the test-data register's synchronized done is 0
 (``tests/bist_flags/bist_flags_check.sv``) is bound into the RTL by
 ``scripts/bist_flags_check``, as the held-data assertion is, and runs on
-the RTL only. On ``712c41b`` it failed the ``reset`` and ``bist`` runs. On
-``ebd4feb`` with the bench of ``ab386ba`` it passed all 12 runs, over 24
-changes of the flags. The ``bist`` run reads done through captures back to
+the RTL only. It fails the ``reset`` and ``bist`` runs on an RTL that sets
+the flags while done stays 1 at a reset, and passes every run of
+``b73901b``. The ``bist`` run reads done through captures back to
 back across ``core_rst_n``, one capture per ``tck`` cycle, so it sees
 done at 0 and then 1 but not the edges at which they change.
-
-The ``bist`` run of ``7829493`` fails on ``ebd4feb``, a listed miss. A start
-is taken about 30 cycles after ``core_rst_n`` is released, before done has
-risen from the reset, with ``pwr_ack`` 300 to 400 cycles slow. The RTL
-raises done with every fail flag at 1 (the reset's result) on the edge
-where the run starts, 403 cycles after the start, and the bench reads done
-at 1 865 cycles after the start. Done must read 0 until the run has ended,
-at least 2,565 cycles after the start. The run's own result is then never
-posted. The second case, a second start 931 cycles into a run, fails
-on a build that skips the first: done reads 1 3,044 cycles after the first
-start, before the second run could end (5,130). Until the RTL is mended,
-every check that needs all runs to pass fails with it: sign-off's bench,
-coverage and mutants, the held-data check and the fail-flag check.
 
 Scan outputs and isolation strategies
 -------------------------------------
@@ -158,10 +137,9 @@ Scan outputs and isolation strategies
 back-pressure (938 cycles, zero delay), and fails in any cycle where
 ``scan_out`` is not 0. ``make test`` runs it on the globally placed database,
 whose placement is by wire length alone, and ``make own-checks`` on the
-final one. It failed on the stitched netlist of ``712c41b``
-(``scan_out[17:0]`` at 1 or unknown in 866 of 938 cycles) and passed on
-that of ``ebd4feb`` (886 cycles with the table on). It has not run on a
-final database of ``ebd4feb``. The power and isolation bench drives every
+final one. It fails on a stitched netlist whose chain ends 0 to 17 pass
+only the table isolation (``scan_out[17:0]`` at 1 or unknown in 866 of 938
+cycles), and it is a zero-delay run. The power and isolation bench drives every
 chain end at 1 with the table on and checks ``scan_out`` at 0 in the RTL.
 
 ``scripts/upf_isolation_check`` (in ``make test``) fails when an output of
@@ -177,9 +155,8 @@ The held-data assertion (``tests/held_data/held_data_check.sv``) is bound
 into the table domain of the RTL by ``scripts/held_data_check``, which
 builds the testbench with it and runs every bench run; sign-off's own bench
 run leaves it out, since its design check allows no bench to reach inside
-the design. Over the twelve bench runs of ``7829493`` on ``ebd4feb`` the
-closest lane request came 364 cycles after a change of a hash matrix or of
-``c0`` (bound 2), although the ``bist`` run fails there; with
+the design. Over the twelve bench runs the closest lane request came 364
+cycles after a change of a hash matrix or of ``c0`` (bound 2); with
 ``+held_data_cycles=400`` the same check fails ``test=filter``. It runs on the RTL only. The case that
 comes closest in principle is data straight after a load of an empty list,
 where the matrices change for two cycles before the status beat; whether
