@@ -356,30 +356,30 @@ respond, is given in the interface specification, section Resets.
 Figures and open items
 ----------------------
 
-.. list-table:: Figures of run r26 (whole sign-off ``r26_whole``)
+.. list-table:: Figures of run r27 (whole sign-off ``r27_whole``)
    :header-rows: 1
    :widths: 55 45
 
    * - figure
      - value
    * - worst setup slack, ``func``, ``bypass`` and ``mbist``
-     - +14.9 ps at SS, +175.3 at TT, +240.1 at FF
+     - +18.3 ps at SS, +145.4 at TT, +203.2 at FF
    * - worst setup slack, ``shift``
-     - +691.9 ps at SS, +789.6 at TT, +843.4 at FF
+     - +689.3 ps at SS, +787.6 at TT, +842.3 at FF
    * - worst hold slack, every mode
-     - +11.0 ps at SS, +11.3 at TT, +8.7 at FF
-   * - mean ``core_clk`` arrival at the 639 port registers
-     - 465.6 ps at SS, 351.5 at TT, 289.0 at FF
+     - +12.9 ps at SS, +13.2 at TT, +8.2 at FF
+   * - port skew of ``core_clk`` at the port registers (at most 50 ps)
+     - 30.7 ps
    * - static IR drop at the workload's power (at most 2.4%)
-     - ``VDD`` 2.18%, ``VDD_SW`` 2.06%, ``VSS`` 2.30%
+     - ``VDD`` 2.20%, ``VDD_SW`` 2.21%, ``VSS`` 2.52%
    * - IR drop estimate at 1.25 times the power (at most 3%)
-     - ``VDD`` 2.27%, ``VDD_SW`` 2.12%, ``VSS`` 2.14%
+     - ``VDD`` 2.26%, ``VDD_SW`` 2.18%, ``VSS`` 2.27%
    * - total power on the workload at TT
-     - 97.0 mW
+     - 98.2 mW
    * - die, the bounding box of the L (at most 44,600 um2)
      - 44,529 um2
    * - utilization of the L (54% planned)
-     - 53.8%
+     - 54.2%
    * - flops per scan chain
      - 18 to 592
 
@@ -395,8 +395,6 @@ estimates:
 The block is not signed off. Its one open item stands in
 ``signoff/pending``:
 
-* Port skew of ``core_clk`` at three port registers in the left pocket
-  (``u_power_sequencer/ack_pin``, ``pwr_req`` and ``isolate_left``), whose
-  clocks arrive up to 55.9, 59.6 and 60.7 ps after the mean at SS, TT and
-  FF, against 50 ps. This eats into the 550 ps that the top has for the
-  power handshake.
+* Static IR drop on ``VSS`` at the workload's power is 2.52% (17.7 mV in
+  the bottom strip with the reorder buffers) against 2.4%. The block then
+  leaves the top less of the 3% than planned on that rail.

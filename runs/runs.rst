@@ -322,6 +322,17 @@ ones with the scan enable free for hold).
      -
      -
      -
+   * - r27
+     - front end ``b73901b``, back end ``11661b4`` (inputs of ``2e230c6``)
+     - every stage from synthesis with the design faults mended and the
+       left pocket fed from the trunk; whole sign-off ``r27_whole``
+     - +15.8 after the ECO; sign-off +18.3 at SS
+     - 0
+     - +8.2 at FF after the ECO; sign-off +12.9 at SS, +8.2 at FF
+     - global route 0 overflow; detailed route 35,594/7,016/.../5,
+       ECO route 958/96/36/.../0
+     - no router marker; SIGNOFF FAIL: 27 checks pass, ir fails on VSS (2.52%), clocks only on the port-skew row that no item needed (30.7 ps)
+     - 13,726 cells and taps
 
 Records: :doc:`r01_first_synthesis`, :doc:`r02_first_global_placement`,
 :doc:`r03_placed_timing`, :doc:`r04_fanout_fixes`, :doc:`r05_placement_repair`,
@@ -331,7 +342,7 @@ Records: :doc:`r01_first_synthesis`, :doc:`r02_first_global_placement`,
 :doc:`r17_spread_fill` (with the trials t17 to t21), :doc:`r18_region_placement`
 (with the trial t22 and r18_whole), :doc:`r19_signoff_fixes` (with the trial t23 and
 r19_whole), :doc:`r20_slew_ir`, :doc:`r22_eco_slew_bumps` (with r21, r23 and the trial t24), :doc:`r24_eco_route_rounds`
-(with r24_whole, r25 and r25_whole), :doc:`r26_closure` (with r26_whole), :doc:`t25_left_pocket_clock` (with t26).
+(with r24_whole, r25 and r25_whole), :doc:`r26_closure` (with r26_whole), :doc:`t25_left_pocket_clock` (with t26), :doc:`r27_design_faults` (with r27_whole).
 
 :doc:`history` keeps the course of the runs from the RTL freeze to r25 as
 the README told it, with the table of targets as it stood at r25.

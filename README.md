@@ -9,54 +9,51 @@ switched supply domain (`VDD_SW`) that can be powered off while rows stream
 through the always-on bypass. It is built in ASAP7 for 1.0 GHz, flat, with
 12 SRAM macros, on an L-shaped outline whose notch holds the page decoder.
 
-![Final layout of run r26](runs/layout_r26_final.png)
+![Final layout of run r27](runs/layout_r27_final.png)
 
-The final layout of run r26: sub-table 0's banks along the top, sub-table
+The final layout of run r27: sub-table 0's banks along the top, sub-table
 1's in the lower leg, the four reorder buffers on the bottom strip, and the
 notch at the upper right (M7 to M9 hidden).
 
 ## Status
 
-The design is **not signed off**. Run r26 rebuilt every stage from
-synthesis on the new outline (266.004 x 167.400 um) with the memory grid and
-the gated chain ends (back end at `2349a3c`, ECO at `b8e015f`), and its
-whole sign-off (`r26_whole`, checkout at `9beb974`, console lines in
-`runs/r26_whole_signoff.txt`) passes every check but one: port skew of
-`core_clk` misses by 6 to 11 ps at three port registers in the left pocket
-(`u_power_sequencer/ack_pin`, `pwr_req`, `isolate_left`: 55.9, 59.6 and
-60.7 ps at SS, TT and FF against 50), which the ECO's clock fix could not
-reach. The run ended SIGNOFF FAIL on that check, whose row was written
-into `signoff/pending` after the run had started; it is the one row there. IR now passes on every
-rail, hold leaves at least 8.7 ps and setup 14.9 ps at SS, and every own
-check passes on r26's final database. The record is
-`runs/r26_closure.rst`.
+The design is **not signed off**. Run r27 rebuilt every stage from
+synthesis with the RTL of `b73901b` (a BIST start takes its place in the
+stream, `scan_out[17:0]` gated by `scan_mode`, the UPF strategy for the
+chain ends, the fail flags posted only while the TAP holds done at 0) and
+the back end of `11661b4` (the left pocket fed from the clock's trunk, the
+routed stages' extraction read per corner and the constraints after it).
+Every stage's inputs equal those of `2e230c6`, at which its whole sign-off
+ran (`r27_whole`, record `runs/r27_design_faults.rst`). It passes every
+check but two. Static IR drop on VSS is 2.52% against 2.4%, which is the
+one row of `signoff/pending`. `clocks` failed only because the port-skew
+row was still listed although port skew now passes (30.7 ps against 50);
+that row has gone. Every own check passes on r27's final database.
 
-The flow scripts changed after r26 (the stages' shared set-up in
-`flow/scripts/stage.tcl`, the move into the domains by whole cell boxes, the
-placement without the timing-driven mode), so `make signoff` from a clean
-checkout rebuilds a database that differs from r26's placement. Release 1.0
-(`make signoff` from a clean checkout of the release commit, then
-`signoff run signoff/inlist_filter.toml --release`) has not been made.
+`tests/scan/clamp_fixture.tcl` adds the chain-end clamps of `7039352`'s RTL
+to a database built before that commit, and no build or CI step runs it.
+Release 1.0 (`make signoff` from a clean checkout, then `signoff run
+signoff/inlist_filter.toml --release`) has not been made.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| sustained throughput, uniform keys | at least 2.5 values/cycle | 2.891 at `REPLAY_ENTRIES` = 4 (3.144 at 8) | `r26_whole`, `119e02a` for 8 entries |
-| bypass rate | 1 beat/cycle | 1.0 | `r26_whole` |
-| testbench | all runs pass | 11 of 11 | `r26_whole` |
-| coverage | 90% lines and branches | 99.2% lines, 98.4% branches | `r26_whole` |
-| mutants | 26 of 30, 14 of 20 control | 27 of 30 and 19 of 20 by the design's bench, 29 of 30 and 19 of 20 with the power and isolation bench | `r26_whole` |
+| sustained throughput, uniform keys | at least 2.5 values/cycle | 2.891 at `REPLAY_ENTRIES` = 4 (3.144 at 8) | `r27_whole`, `119e02a` for 8 entries |
+| bypass rate | 1 beat/cycle | 1.0 | `r27_whole` |
+| testbench | all runs pass | 16 of 16 | `r27_whole` |
+| coverage | 90% lines and branches | 99.3% lines, 98.4% branches | `r27_whole` |
+| mutants | 26 of 30, 14 of 20 control | 27 of 30 and 18 of 20 by the design's bench, 29 of 30 and 18 of 20 with the power and isolation bench | `r27_whole`, `runs/mutants.rst` |
 | protocol model | no error or deadlock | pass | `make model`, `f9fd76f` |
-| cells | about 50,000 placed | 92,309 standard cells routed | r26 |
-| SLVT share | at most 32% of cells | 0.8% | `scripts/slvt_share`, r26 |
-| utilization of the L | 54% routed | 53.8% (cells and taps 13,780 um2, macros 6,554 um2) | `scripts/check_floorplan.tcl`, r26 |
-| die area | at most 44,600 um2 | 44,529 um2 | `r26_whole` |
-| timing, every mode, SS and FF | closed, hold 6 ps, setup 10 ps at SS | setup +14.9 ps at SS, hold +11.0 ps at SS, +11.3 at TT, +8.7 at FF, TNS 0 | `r26_whole`, `runs/r26_worst_paths.txt` |
-| port skew | at most 50 ps | **open**: 55.9, 59.6, 60.7 ps at SS, TT, FF (3 of 639 port registers) | `r26_whole` |
-| slew, capacitance | at most 320 ps | 0 misses | `r26_whole` |
-| routing, DRC, LVS | clean | no router marker, DRC and LVS pass | `r26_whole` |
-| static IR drop | at most 3% at 1.25 times power (2.4% at the workload's) | VDD 2.18%, `VDD_SW` 2.06%, VSS 2.30% at sign-off (Liberty's macro power); estimate at 1.25 times the requirements' power 2.27%, 2.12%, 2.14% of 3% | `r26_whole`, `scripts/ir_estimate` on r26 |
-| scan | at most 600 flops a chain, one clock and domain each | 24 chains of 18 to 592 flops, all flush clean | `make own-checks`, r26 |
-| exit criterion | always-on outputs known with the table unknown | pass on r26's synthesized and final netlists, every `scan_out` bit included, bypass 1.0 beat/cycle | `scripts/exit_criterion`, r26 |
+| cells | about 50,000 placed | 93,578 standard cells routed | r27 |
+| SLVT share | at most 32% of cells | 1.0% | `scripts/slvt_share`, r27 |
+| utilization of the L | 54% routed | 54.2% (cells and taps 13,957 um2, macros 6,554 um2) | `scripts/check_floorplan.tcl`, r27 |
+| die area | at most 44,600 um2 | 44,529 um2 | `r27_whole` |
+| timing, every mode, SS and FF | closed, hold 6 ps, setup 10 ps at SS | setup +18.3 ps at SS, hold +12.9 ps at SS, +13.2 at TT, +8.2 at FF, TNS 0 | `r27_whole`, `runs/r27_worst_paths.txt` |
+| port skew | at most 50 ps | 30.7 ps | `r27_whole` |
+| slew, capacitance | at most 320 ps | 0 misses | `r27_whole` |
+| routing, DRC, LVS | clean | no router marker, DRC and LVS pass | `r27_whole` |
+| static IR drop | at most 3% at 1.25 times power (2.4% at the workload's) | **open**: VSS 2.52% at sign-off; VDD 2.20%, `VDD_SW` 2.21%; estimate at 1.25 times the requirements' power 2.26%, 2.18%, 2.27% of 3% | `r27_whole`, `scripts/ir_estimate` on r27 |
+| scan | at most 600 flops a chain, one clock and domain each | 24 chains of 18 to 592 flops, all flush clean; `scan_out` 0 outside scan mode on the final netlist | `make own-checks`, r27 |
+| exit criterion | always-on outputs known with the table unknown | pass on r27's synthesized and final netlists, every `scan_out` bit included, bypass 1.0 beat/cycle | `scripts/exit_criterion`, r27 |
 
 The run table and a record of each run are in [runs/runs.rst](runs/runs.rst).
 The course of the runs up to r25, with every earlier figure of this table,
@@ -71,7 +68,7 @@ every weakness found in them, is listed in
 - OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), OpenROAD and
   Yosys with `read_slang`.
 - Verilator 5 and Icarus Verilog 13.
-- Python 3 with pytest (`.ci/run` installs it).
+- Python 3 with pytest (`.ci/run` installs it, from Debian's packages where pip is refused).
 - Rumur, for `make model` only (`apt-get install rumur`).
 - KLayout, for the layout picture only.
 
@@ -83,7 +80,7 @@ held-data and BIST fail-flag assertions, the flow through global placement
 with its checks, `signoff run --early` on the placed database and the
 floorplan, chain and scan output checks. `.ci/run` starts from an
 empty `build/` and calls it. It passed in a clean clone with an empty
-HOME in 638 s at `ae5f7c9` and in 789 s at `80f2913`, beside a sign-off run.
+HOME in 638 s at `5880520`, beside the r27 run.
 
 `make signoff` builds every stage to GDS, the ECO included, then runs
 `signoff run signoff/inlist_filter.toml` and the project's own checks on the
