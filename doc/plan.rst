@@ -141,8 +141,10 @@ Clocks and modes
 Every clock gate is an ``ICGx1_ASAP7_75t_R`` whose test enable is
 ``scan_mode``. The crossings between ``tck`` and ``core_clk`` are the BIST
 start (two-register synchronizer into ``core_clk``), done and table-powered
-(two-register synchronizers into ``tck``) and the 12 fail flags (qualified by
-the synchronized done). Each is bounded by ``set_max_delay`` of 1 ns.
+(two-register synchronizers into ``tck``), the 12 fail flags (qualified by
+the synchronized done) and that synchronized done back into ``core_clk``
+(two-register synchronizer), which the fail flags wait for. Each is bounded by
+``set_max_delay`` of 1 ns.
 
 .. list-table::
    :header-rows: 1
