@@ -1,4 +1,6 @@
-// Gate of the always-on scan chain ends: each output is 0 while scan_mode is 0
+// Gate of scan chain ends: each output is 0 while scan_mode is 0. It gates the always-on chain
+// ends (u_scan_gate, scan_out[23:18]) and the switched domain's chain ends 0 to 17 in the left
+// pocket (u_iso_scan, scan_out[17:0]).
 module scan_gate #(
   parameter int WIDTH = 1
 ) (

@@ -28,48 +28,259 @@ foreach box $always_on_boxes {
   incr index
 }
 
-# Switched grid up to M7
-define_pdn_grid -name table -voltage_domains CORE
-add_pdn_stripe -grid table -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid table -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid table -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid table -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-# M7 at the always-on grid's pitch, so that each memory grid's M6 straps, which span 5.5 um of a
-# reorder buffer, cross a strap of each net wherever the buffer stands. At 10.8 um the shrunk
-# outline left reorder buffers 1 and 2 without one (PSM-0069 at r26's global placement), where
-# r25's happened to have them. The signals use 1.4% of M7 (r25's global route).
-add_pdn_stripe -grid table -layer M7 -width 0.544 -spacing 0.6 -pitch 5.4 -offset 1.0
-add_pdn_connect -grid table -layers {M1 M2}
-add_pdn_connect -grid table -layers {M2 M5}
-add_pdn_connect -grid table -layers {M5 M6}
-# Space the V6 cuts for the deck's spacing rule, which pdngen's default arrays break
-add_pdn_connect -grid table -layers {M6 M7} -cut_pitch 0.078
+# Grids up to M7 for the cells and memories. extra gives each cell grid's added M5 straps as
+# {offset net}, the offset of the strap's centre line from the core's left edge (see the row-end
+# feeds below).
+proc define_cell_grids {extra} {
+  global memory_masters always_on_domains
+  # Switched grid up to M7
+  define_pdn_grid -name table -voltage_domains CORE
+  add_pdn_stripe -grid table -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid table -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid table -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+  add_pdn_stripe -grid table -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+  # M7 at the always-on grid's pitch, so that each memory grid's M6 straps, which span 5.5 um of a
+  # reorder buffer, cross a strap of each net wherever the buffer stands. At 10.8 um the shrunk
+  # outline left reorder buffers 1 and 2 without one (PSM-0069 at r26's global placement), where
+  # r25's happened to have them. The signals use 1.4% of M7 (r25's global route).
+  add_pdn_stripe -grid table -layer M7 -width 0.544 -spacing 0.6 -pitch 5.4 -offset 1.0
+  foreach strap [dict get $extra table] {
+    add_pdn_stripe -grid table -layer M5 -width 0.12 -pitch 5.4 -offset [lindex $strap 0] -number_of_straps 1 -nets [lindex $strap 1]
+  }
+  add_pdn_connect -grid table -layers {M1 M2}
+  add_pdn_connect -grid table -layers {M2 M5}
+  add_pdn_connect -grid table -layers {M5 M6}
+  # Space the V6 cuts for the deck's spacing rule, which pdngen's default arrays break
+  add_pdn_connect -grid table -layers {M6 M7} -cut_pitch 0.078
 
-# Memory grid
-# Each memory draws its current through its own M4 pins. With only the core grid's straps over it
-# (one VDD_SW M5 strap and one M7 strap over a reorder buffer), r25's IR estimate put 11 of the 27 mV
-# at reorder buffer 2 between its pins and the M7 strap. Straps five times as dense on M5 and twice
-# on M6 over the macros take that current up through about seven times the vias.
-define_pdn_grid -name memories -macro -cells $memory_masters -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
-add_pdn_stripe -grid memories -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
-add_pdn_connect -grid memories -layers {M4 M5}
-add_pdn_connect -grid memories -layers {M5 M6}
-add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch 0.078
+  # Memory grid
+  # Each memory draws its current through its own M4 pins. With only the core grid's straps over it
+  # (one VDD_SW M5 strap and one M7 strap over a reorder buffer), r25's IR estimate put 11 of the 27 mV
+  # at reorder buffer 2 between its pins and the M7 strap. Straps five times as dense on M5 and twice
+  # on M6 over the macros take that current up through about seven times the vias.
+  define_pdn_grid -name memories -macro -cells $memory_masters -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
+  add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+  add_pdn_stripe -grid memories -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
+  add_pdn_connect -grid memories -layers {M4 M5}
+  add_pdn_connect -grid memories -layers {M5 M6}
+  add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch 0.078
 
-# Always-on grid up to M7, dense enough that each 6.48 um strip holds a strap pair on M5 and M7
-define_pdn_grid -name always_on -voltage_domains $always_on_domains
-add_pdn_stripe -grid always_on -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid always_on -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid always_on -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid always_on -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid always_on -layer M7 -width 0.544 -spacing 0.6 -pitch 5.4 -offset 1.0
-add_pdn_connect -grid always_on -layers {M1 M2}
-add_pdn_connect -grid always_on -layers {M2 M5}
-add_pdn_connect -grid always_on -layers {M5 M6}
-add_pdn_connect -grid always_on -layers {M6 M7} -cut_pitch 0.078
+  # Always-on grid up to M7, dense enough that each 6.48 um strip holds a strap pair on M5 and M7
+  define_pdn_grid -name always_on -voltage_domains $always_on_domains
+  add_pdn_stripe -grid always_on -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid always_on -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid always_on -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+  add_pdn_stripe -grid always_on -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+  add_pdn_stripe -grid always_on -layer M7 -width 0.544 -spacing 0.6 -pitch 5.4 -offset 1.0
+  foreach strap [dict get $extra always_on] {
+    add_pdn_stripe -grid always_on -layer M5 -width 0.12 -pitch 5.4 -offset [lindex $strap 0] -number_of_straps 1 -nets [lindex $strap 1]
+  }
+  add_pdn_connect -grid always_on -layers {M1 M2}
+  add_pdn_connect -grid always_on -layers {M2 M5}
+  add_pdn_connect -grid always_on -layers {M5 M6}
+  add_pdn_connect -grid always_on -layers {M6 M7} -cut_pitch 0.078
+}
 
+# Row-end feeds
+#
+# The memory grid's halo keeps the core grid's straps 2 um off each memory, so a row that ends at a
+# memory's halo is fed only from the nearest M5 strap pair, up to a whole 5.4 um pitch away, along
+# its 0.018 um M1 and M2 rails. In r27 a BUFx12f clock buffer at such a row end, 3.5 um from the
+# strap, set VSS's worst drop at sign-off (17.7 mV, 3 mV of it along the rails). Each memory side
+# whose row ends lie farther than feed_reach from a strap of either net takes an added M5 pair
+# beside the row ends; it runs the core's height, as the grid's other straps do, and joins the
+# rails, M6 and M7 as they do. The check after the grid is built fails the stage on any row end
+# left farther than feed_reach from a strap of each of its nets.
+set feed_reach 1.08
+set feed_inset 0.3
+
+# Row ends beside the memories: {side x y1 y2 grid rows} with x the outermost row end, y1 to y2
+# the span of the rows that end beside the memory's 2 um halo and lie wholly within its height, grid the cell grid of those rows, and
+# rows each such row as {x y1 y2 orient}
+proc memory_row_ends {block always_on_boxes} {
+  global memory_masters
+  set dbu [$block getDbUnitsPerMicron]
+  set ends {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $memory_masters} {
+      continue
+    }
+    set box [$inst getBBox]
+    set mx1 [$box xMin]
+    set my1 [$box yMin]
+    set mx2 [$box xMax]
+    set my2 [$box yMax]
+    set left ""
+    set right ""
+    foreach row [$block getRows] {
+      set r [$row getBBox]
+      if {[$r yMin] < $my1 - 2 * $dbu || [$r yMax] > $my2 + 2 * $dbu} {
+        continue
+      }
+      if {[$r xMax] <= $mx1 && [$r xMax] > $mx1 - 3 * $dbu} {
+        lappend left [list [expr {[$r xMax] / double($dbu)}] [expr {[$r yMin] / double($dbu)}] [expr {[$r yMax] / double($dbu)}] [$row getOrient]]
+      }
+      if {[$r xMin] >= $mx2 && [$r xMin] < $mx2 + 3 * $dbu} {
+        lappend right [list [expr {[$r xMin] / double($dbu)}] [expr {[$r yMin] / double($dbu)}] [expr {[$r yMax] / double($dbu)}] [$row getOrient]]
+      }
+    }
+    foreach side {left right} {
+      set rows [set $side]
+      if {$rows eq ""} {
+        continue
+      }
+      set x [lindex [lsort -real -index 0 [expr {$side eq "left" ? "-decreasing" : "-increasing"}] $rows] 0 0]
+      set y1 [lindex [lsort -real -index 1 $rows] 0 1]
+      set y2 [lindex [lsort -real -index 2 -decreasing $rows] 0 2]
+      set grid table
+      set ym [expr {($y1 + $y2) / 2.0}]
+      foreach aon $always_on_boxes {
+        lassign $aon ax1 ay1 ax2 ay2
+        if {$x >= $ax1 - 0.5 && $x <= $ax2 + 0.5 && $ym >= $ay1 && $ym <= $ay2} {
+          set grid always_on
+        }
+      }
+      lappend ends [list $side $x $y1 $y2 $grid $rows]
+    }
+  }
+  return $ends
+}
+
+# M5 boxes of a net as {x1 y1 x2 y2} in um
+proc m5_boxes {block net} {
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
+        lappend boxes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+          [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+      }
+    }
+  }
+  return $boxes
+}
+
+# The farthest that any of the rows' rails of the net lies from an M5 strap of the net that
+# crosses the rail on the rows' side of the row end, 1e9 where a rail has none within 10 um. A
+# cell's VSS is its bottom rail and its power its top one, so a row flipped about x (MX) has VSS
+# on top.
+proc row_end_reach {boxes side rows ground} {
+  set worst 0
+  foreach row $rows {
+    lassign $row x y1 y2 orient
+    set rail [expr {($orient eq "MX") == $ground ? $y2 : $y1}]
+    set best 1e9
+    foreach box $boxes {
+      lassign $box sx1 sy1 sx2 sy2
+      if {$sy1 > $rail || $sy2 < $rail} {
+        continue
+      }
+      set distance [expr {$side eq "right" ? $sx2 - $x : $x - $sx1}]
+      if {$distance >= 0 && $distance <= 10.0 && $distance < $best} {
+        set best $distance
+      }
+    }
+    set worst [expr {max($worst, $best)}]
+  }
+  return $worst
+}
+
+proc unfed_row_ends {block ends} {
+  global feed_reach
+  foreach net {VDD VDD_SW VSS} {
+    set boxes($net) [m5_boxes $block $net]
+  }
+  set unfed {}
+  foreach end $ends {
+    lassign $end side x y1 y2 grid rows
+    set power [expr {$grid eq "table" ? "VDD_SW" : "VDD"}]
+    foreach net [list $power VSS] ground {0 1} {
+      set reach [row_end_reach $boxes($net) $side $rows $ground]
+      if {$reach > $feed_reach} {
+        lappend unfed [list $side $x $y1 $y2 $grid $net $reach]
+      }
+    }
+  }
+  return $unfed
+}
+
+# Where a strap of the net can go beside a row end: the first place from feed_inset into the rows,
+# in steps of a 0.048 um track, whose 0.12 um strap keeps 0.2 um from every M5 box of the cell
+# grids that crosses the rows, and from the straps already chosen
+proc feed_place {block side x y1 y2 chosen} {
+  global feed_inset
+  set taken $chosen
+  foreach net {VDD VDD_SW VSS} {
+    foreach box [m5_boxes $block $net] {
+      lassign $box sx1 sy1 sx2 sy2
+      if {$sy2 > $y1 && $sy1 < $y2} {
+        lappend taken [list $sx1 $sx2]
+      }
+    }
+  }
+  for {set k 0} {$k < 60} {incr k} {
+    set x1 [expr {$side eq "right" ? $x + $feed_inset + 0.048 * $k : $x - $feed_inset - 0.12 - 0.048 * $k}]
+    set clear 1
+    foreach span $taken {
+      lassign $span a b
+      if {$a < $x1 + 0.12 + 0.2 && $b > $x1 - 0.2} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      return $x1
+    }
+  }
+  error "no place for a feed strap beside the row end at x $x (y $y1 to $y2)"
+}
+
+set memory_ends [memory_row_ends $block $always_on_boxes]
+define_cell_grids [dict create table {} always_on {}]
 pdngen
+set unfed [unfed_row_ends $block $memory_ends]
+puts "row ends beside memories: [llength $memory_ends]; rails of a net farther than $feed_reach um from its strap: [llength $unfed]"
+if {[llength $unfed] > 0} {
+  set extra [dict create table {} always_on {}]
+  set chosen {}
+  set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+  foreach end $unfed {
+    lassign $end side x y1 y2 grid net reach
+    # A strap chosen for another memory in the same column runs the core's height and serves here too
+    set served 0
+    foreach strap $chosen {
+      lassign $strap a b strap_net
+      if {$strap_net eq $net && ($side eq "right" ? $a >= $x && $b - $x <= $feed_reach : $b <= $x && $x - $a <= $feed_reach)} {
+        set served 1
+      }
+    }
+    if {$served} {
+      continue
+    }
+    set x1 [feed_place $block $side $x $y1 $y2 $chosen]
+    lappend chosen [list $x1 [expr {$x1 + 0.12}] $net]
+    puts [format "  %s row end at x %.3f (y %.3f to %.3f, %s): %s strap %.3f um away, added at %.3f" \
+      $side $x $y1 $y2 $grid $net $reach $x1]
+    dict lappend extra $grid [list [format %.3f [expr {$x1 + 0.06 - $core_left}]] $net]
+  }
+  pdngen -ripup
+  pdngen -reset
+  set_voltage_domain -name CORE -power VDD_SW -ground VSS
+  for {set i 0} {$i < $index} {incr i} {
+    set_voltage_domain -name AON_$i -region AON_$i -power VDD -ground VSS
+  }
+  define_cell_grids $extra
+  pdngen
+  set unfed [unfed_row_ends $block $memory_ends]
+  foreach end $unfed {
+    puts [format "row end still unfed: %s at x %.3f (y %.3f to %.3f, %s), %s strap %.3f um away" {*}$end]
+  }
+  if {[llength $unfed] > 0} {
+    error "[llength $unfed] rails beside memories lie farther than $feed_reach um from a strap of their net"
+  }
+}
+
 
 # Drop the grid generator's regions; the placement fence stays
 for {set i 0} {$i < $index} {incr i} {
