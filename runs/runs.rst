@@ -333,6 +333,18 @@ ones with the scan enable free for hold).
        ECO route 958/96/36/.../0
      - no router marker; SIGNOFF FAIL: 27 checks pass, ir fails on VSS (2.52%), clocks only on the port-skew row that no item needed (30.7 ps)
      - 13,726 cells and taps
+   * - r28
+     - ``2bdfb7e``
+     - every stage from synthesis with the rows beside the memories fed
+       by M5 straps of their own; whole sign-off ``r28_whole``, and
+       ``r28_pass`` with the pending list empty
+     - +16.9 after the ECO; sign-off +17.1 at SS
+     - 0
+     - +8.6 at FF after the ECO; sign-off +8.5 at SS, +8.6 at FF
+     - global route 0 overflow; detailed route 36,897/7,065/.../0,
+       ECO route 988/56/.../0
+     - no router marker; SIGNOFF PASS (``r28_pass``); IR 2.20%, 2.08%, 2.32%
+     - 13,762 cells and taps
 
 Records: :doc:`r01_first_synthesis`, :doc:`r02_first_global_placement`,
 :doc:`r03_placed_timing`, :doc:`r04_fanout_fixes`, :doc:`r05_placement_repair`,
@@ -342,7 +354,7 @@ Records: :doc:`r01_first_synthesis`, :doc:`r02_first_global_placement`,
 :doc:`r17_spread_fill` (with the trials t17 to t21), :doc:`r18_region_placement`
 (with the trial t22 and r18_whole), :doc:`r19_signoff_fixes` (with the trial t23 and
 r19_whole), :doc:`r20_slew_ir`, :doc:`r22_eco_slew_bumps` (with r21, r23 and the trial t24), :doc:`r24_eco_route_rounds`
-(with r24_whole, r25 and r25_whole), :doc:`r26_closure` (with r26_whole), :doc:`t25_left_pocket_clock` (with t26), :doc:`r27_design_faults` (with r27_whole).
+(with r24_whole, r25 and r25_whole), :doc:`r26_closure` (with r26_whole), :doc:`t25_left_pocket_clock` (with t26), :doc:`r27_design_faults` (with r27_whole), :doc:`r28_row_end_feeds` (with r28_whole and r28_pass).
 
 :doc:`history` keeps the course of the runs from the RTL freeze to r25 as
 the README told it, with the table of targets as it stood at r25.

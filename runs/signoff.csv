@@ -8,17 +8,17 @@ inlist_filter,bench_unfiltered_beats_per_cycle,1
 inlist_filter,bench_values_per_cycle,2.891
 inlist_filter,bench_workload_end_ns,12146.5
 inlist_filter,bench_workload_start_ns,8146.5
-inlist_filter,cell_area_um2,13725.5
+inlist_filter,cell_area_um2,13762.2
 inlist_filter,core_area_um2,43597.6
 inlist_filter,die_area_um2,44529.1
-inlist_filter,excepted_endpoints,780
+inlist_filter,excepted_endpoints,768
 inlist_filter,exceptions,16
-inlist_filter,hold_slack_ns,0.008243
+inlist_filter,hold_slack_ns,0.008543
 inlist_filter,max_delays_ns,1
 inlist_filter,multicycles,3
 inlist_filter,period_ns,1
-inlist_filter,power_mw,98.1704
-inlist_filter,setup_slack_ns,0.01827
+inlist_filter,power_mw,98.2672
+inlist_filter,setup_slack_ns,0.017104
 inlist_filter,synth_cells,86158
 inlist_filter,timed_endpoints,112133
-inlist_filter,wire_length_um,780598
+inlist_filter,wire_length_um,783191
