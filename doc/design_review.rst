@@ -93,12 +93,15 @@ listed in ``design.json``.
        strap's overlap with the pad). From r26 a grid of its own takes each
        memory's current up from its M4 pins, M7 straps stand at 5.4 um, and
        the site columns over the reorder buffers' row feed ``VDD_SW`` above
-       it and VSS below it.
+       it and VSS below it. From r28 the rows that end at a memory's halo
+       have an M5 strap of each net within 1.08 um of their rails, which the
+       grid stage checks.
      - IR estimate on the placed design (``scripts/ir_estimate``, r05, r07,
        r26) and on the final database, calibrated against sign-off on r25's
        (``VDD_SW`` 5.95% against 5.94%), then ``signoff`` ir (``r25_whole``:
        ``VDD_SW`` 5.94% and VSS 3.36% at reorder buffer 2 with the kit's
-       macro power; r26: ``runs/r26_closure.rst``)
+       macro power; r26: ``runs/r26_closure.rst``; ``r28_pass``: VDD 2.20%,
+       ``VDD_SW`` 2.08%, VSS 2.32%, ``runs/r28_row_end_feeds.rst``)
    * - DR11
      - Always-on cells in thin strips hold no bump site, so VDD is fed from
        one bump across hundreds of um.

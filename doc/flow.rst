@@ -35,6 +35,14 @@ stages through detailed placement. Each saves a database under
 ``build/flow/``, or under the folder given as ``FLOW_BUILD=DIR`` on make's
 command line (the sign-off configuration reads ``build/flow/``).
 
+The power grid stage keeps the core grid's straps 2 um off each memory, so
+the rows that end at a memory's halo would be fed along their thin M1 and M2
+rails from a strap up to a whole 5.4 um pitch away. The stage builds the
+grid, measures how far each such rail lies from an M5 strap of its net,
+adds an M5 strap of that net beside the row ends wherever one lies farther
+than 1.08 um, and builds the grid again with them (16 straps, each running
+the core's height). It fails if a rail is still farther.
+
 ``make cts``, ``global-route``, ``detail-route``, ``eco`` and ``finish`` run
 the back end, each saving a database. They run at ``BACKEND_THREADS``
 threads, 8 by default as in the runs of record, because the router's and the

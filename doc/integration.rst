@@ -115,9 +115,10 @@ block and answers the block's requests on ``pwr_req`` and ``pwr_ack``.
 
 Every M9 strap of the three nets is a supply pin (see the supply pins under
 Pins). Below the M8 and M9 mesh, M5, M6 and M7 straps at 5.4 um take the
-current down to the M1 and M2 rails, and over each memory a denser grid of
-its own (M5 straps at 1.08 um, M6 at 2.7 um) takes it to the memory's M4
-pins.
+current down to the M1 and M2 rails, an added M5 strap of each net lies
+within 1.08 um of the rails of every row that ends at a memory's halo, and
+over each memory a denser grid of its own (M5 straps at 1.08 um, M6 at
+2.7 um) takes it to the memory's M4 pins.
 
 The block is designed for bumps on a 50 um grid from its origin. Put a bump
 of the named net at every site below, and land its 16 um pad on the M9
@@ -356,30 +357,30 @@ respond, is given in the interface specification, section Resets.
 Figures and open items
 ----------------------
 
-.. list-table:: Figures of run r27 (whole sign-off ``r27_whole``)
+.. list-table:: Figures of run r28 (whole sign-off ``r28_pass``)
    :header-rows: 1
    :widths: 55 45
 
    * - figure
      - value
    * - worst setup slack, ``func``, ``bypass`` and ``mbist``
-     - +18.3 ps at SS, +145.4 at TT, +203.2 at FF
+     - +17.1 ps at SS, +140.3 at TT, +195.8 at FF
    * - worst setup slack, ``shift``
-     - +689.3 ps at SS, +787.6 at TT, +842.3 at FF
+     - +682.3 ps at SS, +782.5 at TT, +839.2 at FF
    * - worst hold slack, every mode
-     - +12.9 ps at SS, +13.2 at TT, +8.2 at FF
+     - +8.5 ps at SS, +13.3 at TT, +8.6 at FF
    * - port skew of ``core_clk`` at the port registers (at most 50 ps)
-     - 30.7 ps
+     - 31.2 ps
    * - static IR drop at the workload's power (at most 2.4%)
-     - ``VDD`` 2.20%, ``VDD_SW`` 2.21%, ``VSS`` 2.52%
+     - ``VDD`` 2.20%, ``VDD_SW`` 2.08%, ``VSS`` 2.32%
    * - IR drop estimate at 1.25 times the power (at most 3%)
-     - ``VDD`` 2.26%, ``VDD_SW`` 2.18%, ``VSS`` 2.27%
+     - ``VDD`` 2.25%, ``VDD_SW`` 2.07%, ``VSS`` 2.12%
    * - total power on the workload at TT
-     - 98.2 mW
+     - 98.3 mW
    * - die, the bounding box of the L (at most 44,600 um2)
      - 44,529 um2
    * - utilization of the L (54% planned)
-     - 54.2%
+     - 54.3%
    * - flops per scan chain
      - 18 to 592
 
@@ -392,9 +393,6 @@ estimates:
   the specification's figure per macro, and the activity comes from a run
   without cell delays.
 
-The block is not signed off. Its one open item stands in
-``signoff/pending``:
-
-* Static IR drop on ``VSS`` at the workload's power is 2.52% (17.7 mV in
-  the bottom strip with the reorder buffers) against 2.4%. The block then
-  leaves the top less of the 3% than planned on that rail.
+The block is signed off: the whole sign-off of r28 passes every check, and
+``signoff/pending`` is empty. ``VSS``'s static drop at the workload's
+power, 16.2 mV (2.32%), lies 0.6 mV under its limit of 2.4%.

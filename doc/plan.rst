@@ -269,10 +269,13 @@ workload's power.
 
 The grid is M1 and M2 rails, M5 and M6 straps at 5.4 um, M7 straps at
 5.4 um (10.8 um up to r25), and the shared M8 and M9 mesh of 1.6 um straps
-on 2.7 um slots. Over each memory, a grid of its own takes the current up
-from the memory's M4 pins through M5 straps at 1.08 um and M6 straps at
-2.7 um. Up to r25 only the core grid's straps crossed a memory (one
-``VDD_SW`` M5 strap over a reorder buffer), and with one feed point at the
+on 2.7 um slots. The core grid keeps 2 um off each memory, so a row that
+ends at a memory's halo takes an added M5 strap of each net within 1.08 um
+of its rails wherever the 5.4 um pitch leaves one farther (from r28). Over
+each memory, a grid of its own takes the current up from the memory's M4
+pins through M5 straps at 1.08 um and M6 straps at 2.7 um. Up to r25
+only the core grid's straps crossed a memory (one ``VDD_SW`` M5 strap over
+a reorder buffer), and with one feed point at the
 middle of each strap under a pad, sign-off read 41.5 mV (5.94%) of
 ``VDD_SW`` drop at reorder buffer 2 on r25's database with the kit's
 macro power. The IR estimate, fed in the same way, read 41.7 mV there, of

@@ -99,7 +99,12 @@ drop beside and at the reorder buffers (16 and 27 mV at buffer 2 on r25's
 grid, 8 and 14 mV at buffer 1 on r26's placed database with the memory
 grid), not on the solver's source. The macro power is Liberty's (5.6 mW
 for a reorder buffer, where the requirements count 1.5 mW) plus the
-limits' adders, so both figures are estimates.
+limits' adders, so both figures are estimates. The estimate at 1.25 times
+the power is no bound on sign-off's figure at the workload's power: on
+r28's final database it read ``VSS`` 14.8 mV (2.12% of 3%) where sign-off
+(``r28_pass``) read 16.2 mV (2.32% of 2.4%), since its macro power is the
+requirements' 1.5 mW a reorder buffer and its activity 0.2 transitions a
+cycle.
 
 BIST starts and results
 -----------------------

@@ -9,51 +9,48 @@ switched supply domain (`VDD_SW`) that can be powered off while rows stream
 through the always-on bypass. It is built in ASAP7 for 1.0 GHz, flat, with
 12 SRAM macros, on an L-shaped outline whose notch holds the page decoder.
 
-![Final layout of run r27](runs/layout_r27_final.png)
+![Final layout of run r28](runs/layout_r28_final.png)
 
-The final layout of run r27: sub-table 0's banks along the top, sub-table
+The final layout of run r28: sub-table 0's banks along the top, sub-table
 1's in the lower leg, the four reorder buffers on the bottom strip, and the
 notch at the upper right (M7 to M9 hidden).
 
 ## Status
 
-The design is **not signed off**. Run r27 rebuilt every stage from
-synthesis with the RTL of `b73901b` (a BIST start takes its place in the
-stream, `scan_out[17:0]` gated by `scan_mode`, the UPF strategy for the
-chain ends, the fail flags posted only while the TAP holds done at 0) and
-the back end of `11661b4` (the left pocket fed from the clock's trunk, the
-routed stages' extraction read per corner and the constraints after it).
-Every stage's inputs equal those of `2e230c6`, at which its whole sign-off
-ran (`r27_whole`, record `runs/r27_design_faults.rst`). It passes every
-check but two. Static IR drop on VSS is 2.52% against 2.4%, which is the
-one row of `signoff/pending`. `clocks` failed only because the port-skew
-row was still listed although port skew now passes (30.7 ps against 50);
-that row has gone. Every own check passes on r27's final database.
+The design is **signed off**: the whole sign-off of run r28
+(`r28_pass`, `signoff run signoff/inlist_filter.toml`) ends in SIGNOFF
+PASS with an empty `signoff/pending`, on the files of `3bcdf7f`. r28 built
+every stage from synthesis at `2bdfb7e`, whose power grid feeds the rows
+that end at a memory's halo with M5 straps of their own (record
+`runs/r28_row_end_feeds.rst`). Every own check (`make own-checks`) passes
+on r28's final database. The figures below come from that run. Nothing is
+open; VSS's static drop (2.32% against 2.4%) has the least margin.
 
 `tests/scan/clamp_fixture.tcl` adds the chain-end clamps of `7039352`'s RTL
-to a database built before that commit, and no build or CI step runs it.
+to a database built before that commit: it takes a database built at
+`1489924`, and no build or CI step runs it.
 Release 1.0 (`make signoff` from a clean checkout, then `signoff run
 signoff/inlist_filter.toml --release`) has not been made.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| sustained throughput, uniform keys | at least 2.5 values/cycle | 2.891 at `REPLAY_ENTRIES` = 4 (3.144 at 8) | `r27_whole`, `119e02a` for 8 entries |
-| bypass rate | 1 beat/cycle | 1.0 | `r27_whole` |
-| testbench | all runs pass | 16 of 16 | `r27_whole` |
-| coverage | 90% lines and branches | 99.3% lines, 98.4% branches | `r27_whole` |
-| mutants | 26 of 30, 14 of 20 control | 27 of 30 and 18 of 20 by the design's bench, 29 of 30 and 18 of 20 with the power and isolation bench | `r27_whole`, `runs/mutants.rst` |
+| sustained throughput, uniform keys | at least 2.5 values/cycle | 2.891 at `REPLAY_ENTRIES` = 4 (3.144 at 8) | `r28_pass`, `119e02a` for 8 entries |
+| bypass rate | 1 beat/cycle | 1.0 | `r28_pass` |
+| testbench | all runs pass | 16 of 16 | `r28_pass` |
+| coverage | 90% lines and branches | 99.3% lines, 98.4% branches | `r28_pass` |
+| mutants | 26 of 30, 14 of 20 control | 27 of 30 and 18 of 20 by the design's bench, 29 of 30 and 18 of 20 with the power and isolation bench | `r28_pass`, `runs/mutants.rst` |
 | protocol model | no error or deadlock | pass | `make model`, `f9fd76f` |
-| cells | about 50,000 placed | 93,578 standard cells routed | r27 |
-| SLVT share | at most 32% of cells | 1.0% | `scripts/slvt_share`, r27 |
-| utilization of the L | 54% routed | 54.2% (cells and taps 13,957 um2, macros 6,554 um2) | `scripts/check_floorplan.tcl`, r27 |
-| die area | at most 44,600 um2 | 44,529 um2 | `r27_whole` |
-| timing, every mode, SS and FF | closed, hold 6 ps, setup 10 ps at SS | setup +18.3 ps at SS, hold +12.9 ps at SS, +13.2 at TT, +8.2 at FF, TNS 0 | `r27_whole`, `runs/r27_worst_paths.txt` |
-| port skew | at most 50 ps | 30.7 ps | `r27_whole` |
-| slew, capacitance | at most 320 ps | 0 misses | `r27_whole` |
-| routing, DRC, LVS | clean | no router marker, DRC and LVS pass | `r27_whole` |
-| static IR drop | at most 3% at 1.25 times power (2.4% at the workload's) | **open**: VSS 2.52% at sign-off; VDD 2.20%, `VDD_SW` 2.21%; estimate at 1.25 times the requirements' power 2.26%, 2.18%, 2.27% of 3% | `r27_whole`, `scripts/ir_estimate` on r27 |
-| scan | at most 600 flops a chain, one clock and domain each | 24 chains of 18 to 592 flops, all flush clean; `scan_out` 0 outside scan mode on the final netlist | `make own-checks`, r27 |
-| exit criterion | always-on outputs known with the table unknown | pass on r27's synthesized and final netlists, every `scan_out` bit included, bypass 1.0 beat/cycle | `scripts/exit_criterion`, r27 |
+| cells | about 50,000 placed | 94,072 standard cells routed | r28 |
+| SLVT share | at most 32% of cells | 0.8% | `scripts/slvt_share`, r28 |
+| utilization of the L | 54% routed | 54.3% (cells and taps 13,994 um2, macros 6,554 um2) | `scripts/check_floorplan.tcl`, r28 |
+| die area | at most 44,600 um2 | 44,529 um2 | `r28_pass` |
+| timing, every mode, SS and FF | closed, hold 6 ps, setup 10 ps at SS | setup +17.1 ps at SS, hold +8.5 ps at SS, +13.3 at TT, +8.6 at FF, TNS 0 | `r28_pass`, `runs/r28_worst_paths.txt` |
+| port skew | at most 50 ps | 31.2 ps | `r28_pass` |
+| slew, capacitance | at most 320 ps | 0 misses | `r28_pass` |
+| routing, DRC, LVS | clean | no router marker, DRC and LVS pass | `r28_pass` |
+| static IR drop | at most 3% at 1.25 times power (2.4% at the workload's) | VDD 2.20%, `VDD_SW` 2.08%, VSS 2.32% at sign-off; estimate at 1.25 times the requirements' power 2.25%, 2.07%, 2.12% of 3% | `r28_pass`, `scripts/ir_estimate` on r28 |
+| scan | at most 600 flops a chain, one clock and domain each | 24 chains of 18 to 592 flops, all flush clean; `scan_out` 0 outside scan mode on the final netlist | `make own-checks`, r28 |
+| exit criterion | always-on outputs known with the table unknown | pass on r28's synthesized and final netlists, every `scan_out` bit included, bypass 1.0 beat/cycle | `scripts/exit_criterion`, r28 |
 
 The run table and a record of each run are in [runs/runs.rst](runs/runs.rst).
 The course of the runs up to r25, with every earlier figure of this table,
@@ -80,7 +77,7 @@ held-data and BIST fail-flag assertions, the flow through global placement
 with its checks, `signoff run --early` on the placed database and the
 floorplan, chain and scan output checks. `.ci/run` starts from an
 empty `build/` and calls it. It passed in a clean clone with an empty
-HOME in 638 s at `5880520`, beside the r27 run.
+HOME in 779 s at `2bdfb7e`, beside the r28 run.
 
 `make signoff` builds every stage to GDS, the ECO included, then runs
 `signoff run signoff/inlist_filter.toml` and the project's own checks on the
