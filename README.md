@@ -24,7 +24,7 @@ every stage from synthesis at `2bdfb7e`, whose power grid feeds the rows
 that end at a memory's halo with M5 straps of their own (record
 `runs/r28_row_end_feeds.rst`). Every own check (`make own-checks`) passes
 on r28's final database. The figures below come from that run. Nothing is
-open; VSS's static drop (2.32% against 2.4%) has the least margin.
+open; VSS's static drop lies 0.6 mV under its limit (2.32% against 2.4%).
 
 `tests/scan/clamp_fixture.tcl` adds the chain-end clamps of `7039352`'s RTL
 to a database built before that commit: it takes a database built at
