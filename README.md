@@ -77,7 +77,7 @@ held-data and BIST fail-flag assertions, the flow through global placement
 with its checks, `signoff run --early` on the placed database and the
 floorplan, chain and scan output checks. `.ci/run` starts from an
 empty `build/` and calls it. It passed in a clean clone with an empty
-HOME in 779 s at `2bdfb7e`, beside the r28 run.
+HOME in 469 s at `b2c635e`.
 
 `make signoff` builds every stage to GDS, the ECO included, then runs
 `signoff run signoff/inlist_filter.toml` and the project's own checks on the
