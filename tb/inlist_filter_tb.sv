@@ -21,7 +21,9 @@ module inlist_filter_tb;
   localparam int CASE_RANDOM_C = 14;
   localparam int CASE_RANDOM_D = 15;
   localparam int CASE_STRESS = 16;
-  localparam int CASE_COUNT = 17;
+  localparam int CASE_C0_LAST = 17;
+  localparam int CASE_C0_LAST_DROPPED = 18;
+  localparam int CASE_COUNT = 19;
 
   // Key sets in tests/cases/bank_keys.hex
   localparam int KEYS_SHARED_BANKS = 0;
@@ -1528,6 +1530,15 @@ module inlist_filter_tb;
       send_all_constants(2);
       traffic(150, "list traffic");
     end
+
+    // Lists whose last constant repeats c0, on the last row of the last beat or followed by dropped rows
+    // and a beat of dropped rows: each load still ends with its status beat
+    send_load(CASE_C0_LAST);
+    send_all_constants(1);
+    traffic(40, "list ending on a repeat of c0");
+    send_load(CASE_C0_LAST_DROPPED);
+    send_all_constants(1);
+    traffic(40, "list ending on a repeat of c0 and dropped rows");
 
     // Empty lists
     send_load(CASE_EMPTY_IN);

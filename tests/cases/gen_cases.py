@@ -29,7 +29,9 @@ RANDOM_B = 13
 RANDOM_C = 14
 RANDOM_D = 15
 STRESS = 16
-CASE_COUNT = 17
+C0_LAST = 17
+C0_LAST_DROPPED = 18
+CASE_COUNT = 19
 
 CASE_TAG = 0xCA5E
 KEYS_TAG = 0xB4CE
@@ -180,6 +182,24 @@ def build_cases(rng):
         values = m.random_distinct(rng, size)
         seed0, seed1 = find_seeds(rng, values, False)
         cases[number] = make_case(rng, number, mode_bit, seed0, seed1, values, invalid_share=0.05)
+
+    # Drawn from a generator of their own, so that the cases and key sets above keep their values
+    print("lists that end on a repeat of c0")
+    tail_rng = m.new_rng(20261229)
+    values = m.random_distinct(tail_rng, 7)
+    c0_last = values + [values[0]]
+    seed0, seed1 = find_seeds(tail_rng, c0_last, False)
+    case = make_case(tail_rng, C0_LAST, 0, seed0, seed1, c0_last)
+    assert len(case.beats) == 3 and m.valid_rows(case.beats[-1])[-1] == values[0]
+    assert not case.result.failed and case.result.count == 7
+    cases[C0_LAST] = case
+    values = m.random_distinct(tail_rng, 2)
+    c0_dropped = [values[0], values[1], values[0]]
+    seed0, seed1 = find_seeds(tail_rng, c0_dropped, False)
+    case = make_case(tail_rng, C0_LAST_DROPPED, 1, seed0, seed1, c0_dropped, empty_beats=1)
+    assert len(case.beats) == 3 and case.beats[1].keep >> 24 != 0xFF and not m.valid_rows(case.beats[2])
+    assert not case.result.failed and case.result.count == 2
+    cases[C0_LAST_DROPPED] = case
 
     return [cases[n] for n in range(CASE_COUNT)]
 
