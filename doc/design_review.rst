@@ -40,7 +40,8 @@ listed in ``design.json``.
      - serious
      - The loader reads both candidate slots first and skips a constant
        already present.
-     - ``test=filter`` (repeated constants, status reports success)
+     - ``test=filter`` (repeated constants, and lists whose last constant
+       repeats c0; status reports success)
    * - DR4
      - A registered ``m_axis_tready`` loses the waiting beat; registered TAP
        controls capture one bit late.

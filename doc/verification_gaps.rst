@@ -9,8 +9,9 @@ Mutants
 -------
 
 Sign-off's mutant check draws 30 mutants from the whole design and 20 from
-its control logic. On ``b73901b`` the design's bench, which is what binds at
-a release, catches 27 of 30 and 18 of 20. With the power and isolation bench
+its control logic. On ``b73901b``, and again on ``92018a3`` (run ``t33``),
+the design's bench, which is what binds at a release, catches 27 of 30 and
+18 of 20. With the power and isolation bench
 (``tests/power_isolation/``, an ``[[extra_bench]]``) it catches 29 of 30 and
 18 of 20. Mutants 6 and 92 survive both benches and change no port. Mutant
 109 (``head_blocked`` stuck at 0 in ``config_valid``) survives both benches
@@ -20,6 +21,14 @@ input. Each survivor, its change and the reasoning or the run behind it are
 in ``runs/mutants.rst``. The runs that compare a survivor's ports with the
 unchanged design's over 11,294 cycles covered loads, power cycles and BIST
 but no lookups.
+
+The draw is a sample of 50. A fault outside it is judged only when it is
+named and run by hand in a scratch copy of the RTL; ``runs/mutants.rst``
+lists each such fault and the test that fails on it: one so far, a
+loader that stays in ``KEY`` after skipping a repeat of c0
+(``rtl/loader.sv`` line 207 removed), which shows only in a load whose
+last constant repeats c0. No other one-line fault of the RTL outside the
+draw has been run.
 
 Power and isolation bench
 -------------------------

@@ -8,7 +8,8 @@ power and isolation bench (``tests/power_isolation/``) is an extra bench
 that watches kit cells inside the block through bound probes. The figures
 below are from ``signoff run signoff/inlist_filter.toml --only
 lock,design,bench,mutants,coverage`` up to ``91a7ef6`` and from ``--only
-design,bench,coverage,mutants`` from ``ab386ba`` on. In each, the control
+design,bench,coverage,mutants`` from ``ab386ba`` on (``t33``: ``--only
+lock,design,bench,coverage,mutants -j 8``). In each, the control
 draw also replaced one mutant that its proof showed to change no output.
 The draw follows the text of the RTL, so a mutant's number names a
 different change after the RTL has changed.
@@ -42,6 +43,50 @@ different change after the RTL has changed.
      - 18 of 20
      - 29 of 30
      - 18 of 20
+   * - ``92018a3`` (run ``t33``)
+     - 27 of 30
+     - 18 of 20
+     - 29 of 30
+     - 18 of 20
+
+Faults outside the draw
+-----------------------
+
+A one-line fault that the draw does not hold is judged only when it is
+named. Each such fault below has the test that fails on it, run in a
+scratch copy of the project with only that line changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - fault
+     - test that fails on it
+     - reason and run
+   * - ``rtl/loader.sv`` line 207, ``state_next = NEXT;`` in ``KEY``
+       removed: after skipping a constant equal to c0 with no row
+       buffered, the loader stays in ``KEY`` instead of going to
+       ``NEXT``.
+     - ``test=filter``, load cases 17 and 18 (``CASE_C0_LAST``,
+       ``CASE_C0_LAST_DROPPED``): lists whose last constant repeats c0,
+       on the last row of the last beat, or followed by dropped rows and
+       a last beat of dropped rows.
+     - ``KEY`` has no exit on ``last_seen``, so with the fault a load whose
+       last constant repeats c0 never reaches ``STATUS``, and neither its
+       status beat nor any beat behind the packet leaves. Anywhere else a
+       valid row follows the repeat in the packet, and its take moves the loader from ``KEY``
+       to ``KEY`` on the same edge as the take from ``NEXT`` does, with the
+       same ``load_ready``, so no port changes; cases 0 to 16 have another
+       constant after each repeat of c0.
+       ``signoff run signoff/inlist_filter.toml --only design,bench`` on
+       the scratch copy: 15 of the bench check's 16 items pass, and
+       ``test=filter,seed=1``
+       fails with "no egress beat for 40000 cycles with 3 beats expected"
+       after load case 17. With case 18 loaded first instead, the run of
+       ``test=filter`` by ``scripts/held_data_check --only test=filter``
+       fails the same way after case 18. The unchanged RTL passes every
+       run (``t33``, whose draw has the survivors of ``b73901b``: 6, 92
+       and 109, and 23 and 25 by the design's bench alone).
 
 Survivors at ``b73901b``
 ------------------------

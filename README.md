@@ -26,6 +26,14 @@ that end at a memory's halo with M5 straps of their own (record
 on r28's final database. The figures below come from that run. Nothing is
 open; VSS's static drop lies 0.6 mV under its limit (2.32% against 2.4%).
 
+Since `92018a3` the bench's `test=filter` also loads two lists whose last
+constant repeats c0 (load cases 17 and 18; the fault that they catch is in
+[runs/mutants.rst](runs/mutants.rst)). The RTL, constraints and flow are
+those of `r28_pass`. On `92018a3` the function checks (run `t33`, `signoff
+run signoff/inlist_filter.toml --only lock,design,bench,coverage,mutants`)
+pass with the bench, coverage and mutant figures of the table below; the
+layout checks were not run again on that commit.
+
 `tests/scan/clamp_fixture.tcl` adds the chain-end clamps of `7039352`'s RTL
 to a database built before that commit: it takes a database built at
 `1489924`, and no build or CI step runs it.
@@ -36,9 +44,9 @@ signoff/inlist_filter.toml --release`) has not been made.
 |---|---|---|---|
 | sustained throughput, uniform keys | at least 2.5 values/cycle | 2.891 at `REPLAY_ENTRIES` = 4 (3.144 at 8) | `r28_pass`, `119e02a` for 8 entries |
 | bypass rate | 1 beat/cycle | 1.0 | `r28_pass` |
-| testbench | all runs pass | 16 of 16 | `r28_pass` |
-| coverage | 90% lines and branches | 99.3% lines, 98.4% branches | `r28_pass` |
-| mutants | 26 of 30, 14 of 20 control | 27 of 30 and 18 of 20 by the design's bench, 29 of 30 and 18 of 20 with the power and isolation bench | `r28_pass`, `runs/mutants.rst` |
+| testbench | all runs pass | 16 of 16 | `r28_pass`; `t33` at `92018a3` |
+| coverage | 90% lines and branches | 99.3% lines, 98.4% branches | `r28_pass`; `t33` at `92018a3` |
+| mutants | 26 of 30, 14 of 20 control | 27 of 30 and 18 of 20 by the design's bench, 29 of 30 and 18 of 20 with the power and isolation bench | `r28_pass`; `t33` at `92018a3`; `runs/mutants.rst` |
 | protocol model | no error or deadlock | pass | `make model`, `f9fd76f` |
 | cells | about 50,000 placed | 94,072 standard cells routed | r28 |
 | SLVT share | at most 32% of cells | 0.8% | `scripts/slvt_share`, r28 |
