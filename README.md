@@ -85,7 +85,8 @@ held-data and BIST fail-flag assertions, the flow through global placement
 with its checks, `signoff run --early` on the placed database and the
 floorplan, chain and scan output checks. `.ci/run` starts from an
 empty `build/` and calls it. It passed in a clean clone with an empty
-HOME in 469 s at `b2c635e`.
+HOME at `c50e13a`: `make test` took 849 s and the whole of `.ci/run` 14 min
+16 s, with a layout run at 8 threads on the same 15 cores.
 
 `make signoff` builds every stage to GDS, the ECO included, then runs
 `signoff run signoff/inlist_filter.toml` and the project's own checks on the
